@@ -1,0 +1,33 @@
+include = "signoff/jmem.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/jmem/synth.v"
+odb = "build/jmem/final.odb"
+gds = "build/jmem/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "jmem_bank"
+lef = "build/jmem_bank/views/jmem_bank.lef"
+gds = "build/jmem_bank/final.gds"
+lib = { slow = "build/jmem_bank/views/jmem_bank_slow.lib", typical = "build/jmem_bank/views/jmem_bank_typ.lib", fast = "build/jmem_bank/views/jmem_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jmem_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jmem_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
