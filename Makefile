@@ -2,12 +2,30 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff
+
 .PHONY: all test model cases signoff
+.PHONY: ci-bench-bank ci-bench-top ci-early-bank ci-early-top
 all: test
+
+# the test command of the README; CI runs it on a clean checkout
+test: ci-bench-bank ci-bench-top ci-bank-flow check-floorplan-bank ci-early-bank ci-early-top
+
+ci-bench-bank:
+	$(SIGNOFF) run signoff/jmem_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_bench_bank
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/jmem.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_bench_top
+
+ci-early-bank: ci-bank-flow
+	$(SIGNOFF) run signoff/jmem_bank.toml --early $(BANK_EARLY_DB) --out $(SIGNOFF_OUT)/ci_early_bank
+
+ci-early-top: top-synth
+	$(SIGNOFF) run signoff/jmem.toml --early $(TOP_EARLY_DB) --out $(SIGNOFF_OUT)/ci_early_top
 
 -include ref/ref.mk
 -include model/model.mk
--include tb/tb.mk
 -include flow/common/common.mk
 -include flow/bank/bank.mk
 -include flow/top/top.mk
