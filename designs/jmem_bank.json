@@ -17,7 +17,16 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=vectors",
+      "+test=ordering",
+      "+test=credits",
+      "+test=resets",
+      "+test=resets +seed=5 +verilator+rand+reset+2",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2",
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "ref/jmem_ref.tcl",
