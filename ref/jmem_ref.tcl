@@ -253,7 +253,11 @@ proc jmem::order_accept {stateVar index record} {
     if {[dict get $state count] >= [dict get $state limit]} {
         error "record for $index accepted with the table full"
     }
-    dict lappend state pending $index $record
+    set queue {}
+    if {[dict exists $state pending $index]} {
+        set queue [dict get $state pending $index]
+    }
+    dict set state pending $index [linsert $queue end $record]
     dict incr state count
 }
 
@@ -356,6 +360,9 @@ proc jmem::selftest {args} {
         list@absent {list_word 5} 2147483653 \
         order@handshake {order_run {{10 handshake 37 new} {10 check 37} {11 check 37} {14 ack 37} {14 check 37}}} \
             {{10 37 issue old} {11 37 hold} {14 37 issue new}} \
+        order@queue {order_run {{1 handshake 5 r1} {2 handshake 5 r2} {3 handshake 6 r3} {3 check 5} {4 check 6}
+            {6 ack 5} {6 check 5} {7 ack 6} {7 check 6} {8 ack 5} {8 check 5}}} \
+            {{3 5 hold} {4 6 hold} {6 5 hold} {7 6 issue r3} {8 5 issue r2}} \
     ]
     foreach {name body expected} $cases {
         set results($name) [list $body $expected]

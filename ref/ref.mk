@@ -17,4 +17,4 @@ ref-selftest:
 	$(TCLSH) ref/jmem_ref.tcl selftest
 
 refcheck:
-	$(TCLSH) ref/check_r4.tcl
+	$(TCLSH) ref/check_r4.tcl $(R4_FLAGS)
