@@ -55,11 +55,10 @@ module bank_pred (
     dt <= blk_time_q - take_t0;
   end
 
-  // dt^2/2 and the scaled dt for dt^3/6
+  // dt^2/2
   wire        power_clk;
   wire [21:0] dt_square = dt * dt;
   reg [20:0]  dt_half_square;
-  reg [25:0]  dt_scaled;
 
   jmem_clock_gate u_power_gate (
     .clk         (clk),
@@ -70,15 +69,13 @@ module bank_pred (
 
   always @(posedge power_clk) begin
     dt_half_square <= dt_square[21:1];
-    dt_scaled <= dt * 15'd21846;
   end
 
-  // d1 and d2 held for the three axes, dt^3/6 in two halves
+  // d1 and d2 held for the three axes
   wire       hold_clk;
   reg [10:0] d1;
   reg [20:0] d2;
-  reg [33:0] cube_low;
-  reg [33:0] cube_high;
+  reg [31:0] cube_base;
 
   jmem_clock_gate u_hold_gate (
     .clk         (clk),
@@ -90,12 +87,13 @@ module bank_pred (
   always @(posedge hold_clk) begin
     d1 <= dt;
     d2 <= dt_half_square;
-    cube_low <= dt_half_square * dt_scaled[12:0];
-    cube_high <= dt_half_square * dt_scaled[25:13];
+    cube_base <= dt_half_square * dt;
   end
 
+  // d3 = d2 * dt * 21846 / 65536, floored
   wire        cube_clk;
-  wire [46:0] cube = {13'd0, cube_low} + {cube_high, 13'd0};
+  wire [46:0] cube_wide = {15'd0, cube_base};
+  wire [46:0] cube = (cube_wide << 14) + (cube_wide << 12) + (cube_wide << 10) + (cube_wide << 8) + (cube_wide << 6) + (cube_wide << 4) + (cube_wide << 2) + (cube_wide << 1);
   reg [30:0]  d3;
 
   jmem_clock_gate u_cube_gate (
@@ -158,23 +156,31 @@ module bank_pred (
     meta_tag <= record_tag;
   end
 
-  // products with d1 and d2
+  // products with d1 and d2, the wide ones in two halves
   wire signed [21:0] vel_signed = align_vel;
   wire signed [9:0]  acc_mant = align_acc[9:0];
   wire signed [4:0]  jerk_mant = align_jerk[4:0];
+  wire signed [6:0]  d1_low = {1'b0, d1[5:0]};
+  wire signed [5:0]  d1_high = {1'b0, d1[10:6]};
   wire signed [11:0] d1_signed = {1'b0, d1};
+  wire signed [11:0] d2_low = {1'b0, d2[10:0]};
+  wire signed [10:0] d2_high = {1'b0, d2[20:11]};
   wire signed [21:0] d2_signed = {1'b0, d2};
 
-  wire signed [32:0] vel_d1 = vel_signed * d1_signed;
-  wire signed [30:0] acc_d2 = acc_mant * d2_signed;
+  wire signed [27:0] vel_d1_low = vel_signed * d1_low;
+  wire signed [26:0] vel_d1_high = vel_signed * d1_high;
+  wire signed [20:0] acc_d2_low = acc_mant * d2_low;
+  wire signed [19:0] acc_d2_high = acc_mant * d2_high;
   wire signed [20:0] acc_d1 = acc_mant * d1_signed;
   wire signed [25:0] jerk_d2 = jerk_mant * d2_signed;
 
   wire       product_clk;
   reg [33:0] product_pos;
   reg [21:0] product_vel;
-  reg [32:0] product_vel_d1;
-  reg [30:0] product_acc_d2;
+  reg [27:0] product_vel_d1_low;
+  reg [26:0] product_vel_d1_high;
+  reg [20:0] product_acc_d2_low;
+  reg [19:0] product_acc_d2_high;
   reg [20:0] product_acc_d1;
   reg [25:0] product_jerk_d2;
   reg [3:0]  product_acc_exp;
@@ -191,8 +197,10 @@ module bank_pred (
   always @(posedge product_clk) begin
     product_pos <= align_pos;
     product_vel <= align_vel;
-    product_vel_d1 <= vel_d1;
-    product_acc_d2 <= acc_d2;
+    product_vel_d1_low <= vel_d1_low;
+    product_vel_d1_high <= vel_d1_high;
+    product_acc_d2_low <= acc_d2_low;
+    product_acc_d2_high <= acc_d2_high;
     product_acc_d1 <= acc_d1;
     product_jerk_d2 <= jerk_d2;
     product_acc_exp <= align_acc[13:10];
@@ -201,22 +209,28 @@ module bank_pred (
   end
 
   // exponent shifts, each term floored on its own
-  wire [46:0] acc_d2_shift = {{16{product_acc_d2[30]}}, product_acc_d2} << product_acc_exp;
+  wire [30:0] acc_d2 = {{10{product_acc_d2_low[20]}}, product_acc_d2_low} + {product_acc_d2_high, 11'd0};
+  wire [46:0] acc_d2_shift = {{16{acc_d2[30]}}, acc_d2} << product_acc_exp;
   wire [34:0] acc_d1_shift = {{14{product_acc_d1[20]}}, product_acc_d1} << product_acc_exp;
   wire [37:0] jerk_d2_shift = {{12{product_jerk_d2[25]}}, product_jerk_d2} << {product_jerk_exp, 1'b0};
 
-  wire [33:0] pos_vel_sum = product_pos + {product_vel_d1[32], product_vel_d1};
+  wire [33:0] vel_d1_low_wide = {{6{product_vel_d1_low[27]}}, product_vel_d1_low};
+  wire [33:0] vel_d1_high_wide = {{1{product_vel_d1_high[26]}}, product_vel_d1_high, 6'd0};
+  wire [33:0] pos_vel_sum = product_pos + vel_d1_low_wide + vel_d1_high_wide;
   wire [21:0] vel_sum = product_vel + acc_d1_shift[34:13] + jerk_d2_shift[37:16];
 
-  // product with d3
+  // product with d3 in two halves
   wire signed [4:0]  product_jerk_signed = product_jerk_mant;
-  wire signed [31:0] d3_signed = {1'b0, d3};
-  wire signed [35:0] jerk_d3 = product_jerk_signed * d3_signed;
+  wire signed [16:0] d3_low = {1'b0, d3[15:0]};
+  wire signed [15:0] d3_high = {1'b0, d3[30:16]};
+  wire signed [20:0] jerk_d3_low = product_jerk_signed * d3_low;
+  wire signed [19:0] jerk_d3_high = product_jerk_signed * d3_high;
 
   wire       term_clk;
   reg [33:0] term_pos;
   reg [33:0] term_acc;
-  reg [35:0] term_jerk_d3;
+  reg [20:0] term_jerk_d3_low;
+  reg [19:0] term_jerk_d3_high;
   reg [2:0]  term_jerk_exp;
   reg [21:0] term_vel;
 
@@ -230,13 +244,15 @@ module bank_pred (
   always @(posedge term_clk) begin
     term_pos <= pos_vel_sum;
     term_acc <= acc_d2_shift[46:13];
-    term_jerk_d3 <= jerk_d3;
+    term_jerk_d3_low <= jerk_d3_low;
+    term_jerk_d3_high <= jerk_d3_high;
     term_jerk_exp <= product_jerk_exp;
     term_vel <= vel_sum;
   end
 
   // jerk term of the position
-  wire [49:0] jerk_d3_shift = {{14{term_jerk_d3[35]}}, term_jerk_d3} << {term_jerk_exp, 1'b0};
+  wire [35:0] jerk_d3 = {{15{term_jerk_d3_low[20]}}, term_jerk_d3_low} + {term_jerk_d3_high, 16'd0};
+  wire [49:0] jerk_d3_shift = {{14{jerk_d3[35]}}, jerk_d3} << {term_jerk_exp, 1'b0};
 
   wire       partial_clk;
   reg [33:0] partial_pos;
