@@ -108,8 +108,9 @@ module bank_pred (
   end
 
   // axis select, x two cycles after the take, then y and z
-  // the entry is read up to four cycles after the take; it cannot be
-  // rewritten before the sixth, since a new read needs the returned credit
+  // the entry is read until four cycles after the take. A new record reaches
+  // it five cycles after the take at the earliest, because the read that
+  // brings it can only be issued once req_credit has been seen.
   wire         read_entry = (stage[2] & entry_sel[2]) | (stage[3] & entry_sel[3]) | (stage[4] & entry_sel[4]);
   wire [244:0] record = read_entry ? entry1_data : entry0_data;
   wire [3:0]   record_tag = read_entry ? entry1_tag : entry0_tag;
