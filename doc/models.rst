@@ -185,7 +185,7 @@ and uses no bypass of an entry freed in the same cycle.
 Results
 -------
 
-Runs of ``make model`` with rumur 2025.02.02, two threads:
+One run of ``make model`` (rumur 2025.02.02, two threads, 5 min 48 s for both models with generation and compilation) and one of ``make model-east-plain``:
 
 .. list-table::
    :header-rows: 1
@@ -198,12 +198,12 @@ Runs of ``make model`` with rumur 2025.02.02, two threads:
    * - ``store_messages``
      - 12,087,792
      - 56,459,646
-     - 202 s
+     - 200 s
      - no error, liveness proved
    * - ``store_cycles``
      - 1,751,571
      - 31,528,278
-     - 131 s
+     - 128 s
      - no error
    * - ``store_cycles`` with ``READY_LATENCY`` 0
      - 43,030
