@@ -1,0 +1,69 @@
+export TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW := $(TOP_ROOT)/flow/top
+export COMMON_FLOW_DIR := $(TOP_ROOT)/flow/common
+
+export DESIGN_NAME = jmem
+export DESIGN_NICKNAME = jmem
+export PLATFORM = ihp-sg13g2
+
+# partition views
+# The partition flow writes its abstract and timing views under build/jmem_bank/views.
+# Until they exist the top plans with a provisional abstract of the planned outline.
+export BANK_VIEWS ?= $(if $(wildcard $(TOP_ROOT)/build/jmem_bank/views/jmem_bank.lef),$(TOP_ROOT)/build/jmem_bank/views,$(TOP_ROOT)/build/flow_top_scratch/abstract)
+
+# list memory macros
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export LIST_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(LIST_SRAM).lef \
+                         $(BANK_VIEWS)/jmem_bank.lef
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LIST_SRAM)_typ_1p20V_25C.lib \
+                             $(BANK_VIEWS)/jmem_bank_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(LIST_SRAM)_slow_1p08V_125C.lib \
+                              $(BANK_VIEWS)/jmem_bank_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LIST_SRAM)_fast_1p32V_m55C.lib \
+                              $(BANK_VIEWS)/jmem_bank_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# synthesis
+# The partition's own RTL stays out: its Liberty view makes it a black box.
+export VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
+  jmem_sync.v jmem_reset_sync.v jmem_clock_gate.v jmem_sram_512x32.v \
+  jmem_axil.v jmem_regs.v jmem_list_mem.v jmem_seq.v jmem_pwt.v jmem_issue.v \
+  jmem_rec_in.v jmem_xbar.v jmem_rob.v jmem_out.v jmem.v)
+export SDC_FILE = $(TOP_ROOT)/constraints/jmem_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+
+# floorplan
+# Core 1.5:1 from the partition outline (1,633.44 x 994.14 um) and a band of about
+# 300 um: two partitions and the band up, then the width at 1.5 times the height.
+# The west and centre channels take 29.76 and 39.84 um of it, and the rest is an
+# east strip of 94.08 um that only the band uses for cells.
+export DIE_AREA = 0 0 3450.72 2309.58
+export CORE_AREA = 10.08 11.34 3440.64 2298.24
+export WEST_CHANNEL = 29.76
+export CENTRE_CHANNEL = 39.84
+export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_flops.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export TOP_TM1_PITCH = 75.6
+export TOP_TM1_WIDTH = 10
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+# Scan flops are stitched by location once the cells have a global placement,
+# and the placer does not time, because the scan nets are added in its hook.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,53 @@
+TOP_CONFIG := flow/top/config.mk
+TOP_BUILD := build/jmem
+TOP_WORK := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/jmem/base
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/jmem/base
+TOP_ORFS = $(call orfs_make,$(TOP_WORK),$(TOP_CONFIG))
+TOP_EARLY_DB ?= $(TOP_BUILD)/synth.v
+
+# The partition's views once its flow has written them, else the provisional abstract.
+TOP_BANK_VIEWS := $(if $(wildcard build/jmem_bank/views/jmem_bank.lef),build/jmem_bank/views,build/flow_top_scratch/abstract)
+TOP_BANK_LIBS = $(wildcard $(TOP_BANK_VIEWS)/jmem_bank_*.lib)
+TOP_BANK_LEF = $(wildcard $(TOP_BANK_VIEWS)/jmem_bank.lef)
+
+TOP_RTL := design.json $(filter-out rtl/jmem_bank.v rtl/jmem_sram_512x64.v rtl/bank_%,\
+  $(call design_files,design.json))
+TOP_FLOORPLAN_HOOKS := flow/top/plan.tcl flow/top/pins.tcl flow/top/scan_flops.tcl flow/top/macros.tcl \
+  flow/top/pdn.tcl flow/common/scan.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
+TOP_PLACE_HOOKS := flow/top/scan_chains.tcl flow/common/scan.tcl
+
+.PHONY: top-synth top-floorplan top-place top-early top-picture top-clean
+
+top-synth:
+	$(call keyed_stage,$(TOP_BUILD)/synth.key,synth,$(TOP_CONFIG), \
+	  $(TOP_RTL) constraints/jmem_func.sdc $(TOP_BANK_LIBS) $(TOP_BANK_LEF), \
+	  $(TOP_BUILD)/synth.v $(TOP_BUILD)/synth.odb, \
+	  rm -rf $(TOP_RESULTS); \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth; \
+	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v; \
+	  cp $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/synth.odb; \
+	  cp $(TOP_REPORTS)/synth_stat.txt $(TOP_BUILD)/synth_stat.txt)
+
+top-floorplan: top-synth
+	$(call keyed_stage,$(TOP_BUILD)/floorplan.key,floorplan,$(TOP_CONFIG), \
+	  $(TOP_BUILD)/synth.key $(TOP_FLOORPLAN_HOOKS), \
+	  $(TOP_BUILD)/floorplan.odb, \
+	  $(TOP_ORFS) do-floorplan; \
+	  cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb; \
+	  cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan.sdc)
+
+top-place: top-floorplan
+	$(call keyed_stage,$(TOP_BUILD)/place.key,place,$(TOP_CONFIG), \
+	  $(TOP_BUILD)/floorplan.key $(TOP_PLACE_HOOKS), \
+	  $(TOP_BUILD)/placed.odb, \
+	  $(TOP_ORFS) do-place; \
+	  cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb; \
+	  cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc)
+
+# constraints and taps of the placed top
+top-early: top-place
+	$(SIGNOFF) run signoff/jmem.toml --early $(TOP_BUILD)/placed.odb
+
+top-clean:
+	rm -rf $(TOP_BUILD)
