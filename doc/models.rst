@@ -69,8 +69,8 @@ the plan's pipeline is modelled.
      - record buffer of two, predictor taking a record every third cycle,
        ``req_credit``, return register, top's return port register
    * - then
-     - ROB write, in-order release into the two-entry skid buffer, registered
-       ``nbr_ready``
+     - ROB write, in-order release into the two-entry east skid buffer,
+       ``nbr_ready`` port register, late select of the shown word
 
 The list pipeline stalls as a whole: the issue register holds while its entry
 cannot issue, the capture register holds while the issue register is full,
@@ -90,7 +90,9 @@ The cycle model checks the properties of the message model and in addition:
 * A record handshake in the cycle a read of the same index is checked gives
   the read the old record (review finding R7). A cover property shows that
   the case is reached.
-* Every east word is transferred once and in list order.
+* Every east word is transferred exactly once and in list order.
+* A word shown on the east port stays there unchanged, with ``nbr_valid``
+  high, until it is transferred.
 
 Sizes
 -----
@@ -136,18 +138,52 @@ Decisions
 The models had to fix the following points, which the specification of
 ``jmem_rec_in``, ``jmem_issue`` and ``jmem_out`` must state.
 
-East handshake with a registered ``nbr_ready``. With plain valid and ready
-(a word moves in a cycle where both are high) the block cannot tell in time
-that a word was taken, so a word is sent twice or lost. ``make
-model-east-plain`` builds the cycle model with ``READY_LATENCY`` 0 and finds,
-in 14 cycles from reset (cycle 1 is the first after reset):
+East stage with a registered ``nbr_ready``. The port is a plain valid and
+ready handshake, and a word is transferred at a clock edge where ``nbr_valid``
+and ``nbr_ready`` are both high. Because ``nbr_ready`` enters a port register
+first, the block learns only in the next cycle whether the word it showed was
+taken. A skid buffer that pops on the registered ready alone sends a word
+twice. The east stage therefore selects the shown word by the registered
+ready, through a mux after its registers. The cycle model describes the east
+stage of ``jmem_out`` as follows, with ``nbr_ready`` a free input in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or signal
+     - function
+   * - ``ready_q``
+     - ``nbr_ready`` at the previous edge
+   * - ``shown``
+     - ``nbr_valid`` at the previous edge
+   * - ``entry0``, ``entry1``
+     - the two skid entries
+   * - ``head``
+     - entry shown in the previous cycle
+   * - ``count``
+     - words held, including a word transferred at the previous edge
+   * - ``taken = shown & ready_q``
+     - the word shown in the previous cycle was transferred
+   * - ``held = count - taken``
+     - words still held
+   * - ``entry[head ^ taken]``
+     - word on the port, ``nbr_valid`` high while ``held`` is not 0
+   * - ``held < 2``
+     - the ROB may release a word into the buffer
+
+The shown word changes in the same cycle in which the registered ready
+reports the transfer, and a new word is written into the entry that is not
+shown. ``make model-east-pop`` builds the cycle model with a buffer that shows
+its head entry and pops when ``ready_q`` is high. Its run of 2026-12-22 found a
+word sent twice in 14 cycles from reset (cycle 1 is the first after reset):
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - ``nbr_ready``
-     - port register
+     - ``ready_q``
      - east port
    * - 12
      - 0
@@ -156,18 +192,14 @@ in 14 cycles from reset (cycle 1 is the first after reset):
    * - 13
      - 1
      - 0
-     - word 0 shown and taken, the block keeps it
+     - word 0 shown and transferred, the buffer keeps it
    * - 14
      - 1
      - 1
-     - word 0 shown and taken again
+     - word 0 shown and transferred again, the buffer pops it
 
-Rule: ``nbr_ready`` has a ready latency of one cycle. A word is transferred in
-a cycle in which ``nbr_valid`` is high and ``nbr_ready`` was high in the
-previous cycle, so the consumer must take a word shown one cycle after it
-raised ``nbr_ready``. The skid buffer pops on its port register of
-``nbr_ready``, and the ROB releases into it while it holds fewer than two
-words. The cycle model is checked with this rule.
+``make model-east-overwrite`` writes the released word into the shown entry
+and fails the check that a shown word stays until its transfer.
 
 Read starvation. A read of index i waits as long as records of index i keep
 being accepted, because each one enters the table again before the previous
@@ -185,36 +217,51 @@ and uses no bypass of an entry freed in the same cycle.
 Results
 -------
 
-One run of ``make model`` (rumur 2025.02.02, two threads, 5 min 48 s for both models with generation and compilation) and one of ``make model-east-plain``:
+The figures below come from one run of ``make model`` on 2026-12-22 (rumur
+2025.02.02, two threads, 5 min 39 s for both models with generation and
+compilation) and one run each of ``make model-east-pop`` and ``make
+model-east-overwrite`` on the same day (one thread). Times are the verifier's
+own.
 
 .. list-table::
    :header-rows: 1
 
    * - model
+     - run
      - states
      - rules fired
      - time
      - result
    * - ``store_messages``
+     - ``make model``
      - 12,087,792
      - 56,459,646
-     - 200 s
+     - 195 s
      - no error, liveness proved
    * - ``store_cycles``
-     - 1,751,571
-     - 31,528,278
-     - 128 s
+     - ``make model``
+     - 1,638,187
+     - 29,487,366
+     - 124 s
      - no error
-   * - ``store_cycles`` with ``READY_LATENCY`` 0
-     - 43,030
-     - 373,879
-     - 1 s
+   * - ``store_cycles``, buffer popping on ``ready_q`` alone
+     - ``make model-east-pop``
+     - 78,206
+     - 648,433
+     - 4 s
      - word sent twice (expected)
+   * - ``store_cycles``, new word written into the shown entry
+     - ``make model-east-overwrite``
+     - 66,313
+     - 687,618
+     - 6 s
+     - shown word changed before its transfer (expected)
 
-All cover properties were reached in the passing runs (read waiting for a
-pending write, read issued beside a pending write of its bank, record
-handshake in the cycle a read of its index is checked, write taking the
-channel from a read).
+All cover properties were reached in the passing runs of ``make model``
+(read waiting for a pending write, read issued beside a pending write of its
+bank, record handshake in the cycle a read of its index is checked, write
+taking the channel from a read, east word taken with two words held, east
+word held while ``nbr_ready`` is low).
 
 A variant of the message model without the compare against ``jmem_rec_in``
 found no error within two minutes. In that model a read never shares a

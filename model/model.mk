@@ -5,7 +5,7 @@ MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 MODELS := store_messages store_cycles
 
-.PHONY: model model-east-plain
+.PHONY: model model-east-pop model-east-overwrite
 
 model: $(MODELS:%=$(MODEL_DIR)/%.log)
 
@@ -23,12 +23,24 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 	mv $@.tmp $@
 	grep -A2 'State Space Explored' $@
 
-# plain valid and ready on the east port, expected to fail
-model-east-plain:
+# cycle model variants that must fail, each with one thread so that the trace
+# is the same in every run
+define expect_failure
 	mkdir -p $(MODEL_DIR)
-	sed 's/^  READY_LATENCY: 1;/  READY_LATENCY: 0;/' model/store_cycles.m > $(MODEL_DIR)/east_plain.m
-	rumur --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off --output $(MODEL_DIR)/east_plain.c $(MODEL_DIR)/east_plain.m
-	cc -O2 -mcx16 -std=c11 -o $(MODEL_DIR)/east_plain $(MODEL_DIR)/east_plain.c -lpthread
-	! timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/east_plain > $(MODEL_DIR)/east_plain.log 2>&1
-	grep -q 'word lost or sent twice' $(MODEL_DIR)/east_plain.log
-	grep -B2 -A60 'error' $(MODEL_DIR)/east_plain.log | head -80
+	sed $(2) model/store_cycles.m > $(MODEL_DIR)/$(1).m
+	! cmp -s model/store_cycles.m $(MODEL_DIR)/$(1).m
+	rumur --threads 1 --deadlock-detection off --pack-state off --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	cc -O2 -mcx16 -std=c11 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+	! timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1
+	grep -q 'Assertion failed: .*$(3)' $(MODEL_DIR)/$(1).log
+	sed -n '/error trace/,$$p' $(MODEL_DIR)/$(1).log | grep -E '^(Rule|east_|ready_q|out_seq)'
+	grep -E 'Assertion failed|states, ' $(MODEL_DIR)/$(1).log
+endef
+
+# east buffer that pops on its registered ready alone and shows its head entry
+model-east-pop:
+	$(call expect_failure,east_pop,'s/^  EAST_POP_ON_READY: false;/  EAST_POP_ON_READY: true;/',word lost or sent twice)
+
+# new word written over the shown one
+model-east-overwrite:
+	$(call expect_failure,east_overwrite,'s/^        east_entry\[1 - current\] := /        east_entry[current] := /',word withdrawn or changed)

@@ -12,9 +12,8 @@ const
   VERSION_COUNT: 2;
   SEQ_COUNT: 4;
   WAIT_BOUND: 4;
-  -- 1: a word transfers when nbr_valid is high and nbr_ready was high one cycle earlier
-  -- 0: plain valid and ready in the same cycle
-  READY_LATENCY: 1;
+  -- true: the east buffer pops on its registered nbr_ready alone and shows its head entry
+  EAST_POP_ON_READY: false;
 
 type
   index_t: 0..INDEX_COUNT-1;
@@ -24,6 +23,7 @@ type
   tag_t: 0..ROB_SIZE-1;
   version_t: 0..VERSION_COUNT-1;
   seq_t: 0..SEQ_COUNT-1;
+  slot_t: 0..SKID_SLOTS-1;
   rob_state_t: enum { FREE, ALLOCATED, WRITTEN };
 
   list_stage_t: record
@@ -98,8 +98,10 @@ var
   tail: tag_t;
   release_seq: seq_t;
 
-  skid: array [0..SKID_SLOTS-1] of seq_t;
-  skid_count: 0..SKID_SLOTS;
+  east_entry: array [slot_t] of seq_t;
+  east_head: slot_t;
+  east_count: 0..SKID_SLOTS;
+  east_shown: boolean;
   ready_q: boolean;
   out_seq: seq_t;
 
@@ -155,7 +157,10 @@ ruleset rec_input: input_t; list_index: index_t; nbr_ready: boolean do
     capture_moves: boolean;
     list_read: boolean;
     release: boolean;
-    transfer: boolean;
+    taken: boolean;
+    held: 0..SKID_SLOTS;
+    current: slot_t;
+    nbr_valid: boolean;
     take: array [bank_t] of boolean;
     found: boolean;
     table_used: 0..TABLE_SIZE;
@@ -176,8 +181,18 @@ ruleset rec_input: input_t; list_index: index_t; nbr_ready: boolean do
     list_read := (!list_capture.valid | capture_moves)
                & rob_used() + (list_capture.valid ? 1 : 0) + (list_issue.valid ? 1 : 0) < ROB_SIZE;
 
-    release := rob[head].state = WRITTEN & skid_count < SKID_SLOTS;
-    transfer := skid_count > 0 & ready_q;
+    -- east port: the registered ready tells whether the word shown in the last cycle was taken
+    if EAST_POP_ON_READY then
+      taken := east_count > 0 & ready_q;
+      held := east_count;
+      current := east_head;
+    else
+      taken := east_shown & ready_q;
+      held := east_count - (taken ? 1 : 0);
+      current := taken ? 1 - east_head : east_head;
+    end;
+    nbr_valid := held > 0;
+    release := rob[head].state = WRITTEN & held < SKID_SLOTS;
 
     for b: bank_t do
       take[b] := bank[b].buffer_count > 0
@@ -190,22 +205,28 @@ ruleset rec_input: input_t; list_index: index_t; nbr_ready: boolean do
     cover "write takes the channel from a read" list_issue.valid & !stalled & !issue
       & credit[bank_of(list_issue.index)] > 0;
 
-    -- east port
-    if READY_LATENCY = 0 & skid_count > 0 & nbr_ready then
-      assert skid[0] = out_seq "word lost or sent twice at the east port";
+    cover "east word taken with two words held" taken & east_count = SKID_SLOTS;
+    cover "east word held while nbr_ready is low" east_shown & !ready_q & nbr_valid;
+
+    -- east port checks, plain valid and ready
+    if east_shown & !ready_q then
+      assert nbr_valid & east_entry[current] = out_seq
+        "word withdrawn or changed on the east port before its transfer";
+    end;
+    if nbr_valid & nbr_ready then
+      assert east_entry[current] = out_seq "word lost or sent twice at the east port";
       out_seq := (out_seq + 1) % SEQ_COUNT;
     end;
-    if transfer then
-      if READY_LATENCY = 1 then
-        assert skid[0] = out_seq "word lost or sent twice at the east port";
-        out_seq := (out_seq + 1) % SEQ_COUNT;
-      end;
-      for k: 0..SKID_SLOTS-2 do
-        if k + 1 < skid_count then skid[k] := skid[k + 1]; end;
-      end;
-      skid_count := skid_count - 1;
-      undefine skid[skid_count];
+
+    -- east buffer
+    if taken & EAST_POP_ON_READY then
+      undefine east_entry[current];
+      current := 1 - current;
+      held := held - 1;
+    elsif taken then
+      undefine east_entry[east_head];
     end;
+    east_shown := nbr_valid;
     ready_q := nbr_ready;
 
     -- ROB write, release, allocation
@@ -221,13 +242,19 @@ ruleset rec_input: input_t; list_index: index_t; nbr_ready: boolean do
     if release then
       assert rob[head].seq = release_seq "release out of list order";
       release_seq := (release_seq + 1) % SEQ_COUNT;
-      skid[skid_count] := rob[head].seq;
-      skid_count := skid_count + 1;
+      if held = 0 then
+        east_entry[current] := rob[head].seq;
+      else
+        east_entry[1 - current] := rob[head].seq;
+      end;
+      held := held + 1;
       rob[head].state := FREE;
       undefine rob[head].seq;
       undefine rob[head].expected;
       head := (head + 1) % ROB_SIZE;
     end;
+    east_head := current;
+    east_count := held;
 
     if issue then
       assert rob[tail].state = FREE "list entry waits for ROB space after its read";
@@ -413,8 +440,10 @@ begin
   head := 0;
   tail := 0;
   release_seq := 0;
-  undefine skid;
-  skid_count := 0;
+  undefine east_entry;
+  east_head := 0;
+  east_count := 0;
+  east_shown := false;
   ready_q := false;
   out_seq := 0;
 end;
