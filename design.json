@@ -31,7 +31,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=axi",
+      "+test=lists",
+      "+test=gather",
+      "+test=ordering",
+      "+test=resets",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2",
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "ref/jmem_ref.tcl",
