@@ -96,6 +96,7 @@ module jmem #(
   wire         resp_error;
   wire [31:0]  resp_rdata;
   wire         busy;
+  wire         load_stop;
   wire         list_empty;
   wire [10:0]  list_ptr;
   wire [10:0]  blk_time;
@@ -162,6 +163,7 @@ module jmem #(
     .hdr_length   (hdr_length),
     .gather_start (gather_start),
     .busy         (busy),
+    .load_stop    (load_stop),
     .ptr_write    (ptr_write),
     .ptr_value    (ptr_value)
   );
@@ -180,7 +182,7 @@ module jmem #(
     .clk       (clk),
     .rst       (core_rst),
     .hold      (core_hold),
-    .busy      (busy),
+    .load_stop (load_stop),
     .list_valid(list_valid),
     .list_ready(list_ready),
     .list_data (list_data),
@@ -234,7 +236,7 @@ module jmem #(
   jmem_rec_in u_rec_in (
     .clk      (clk),
     .rst      (core_rst),
-    .blocked  (core_hold | bank_rst),
+    .blocked  (core_hold),
     .scan_en  (scan_en),
     .room     (pwt_room),
     .rec_valid(rec_valid),

@@ -109,11 +109,11 @@ module jmem_issue (
   end
 
   // channel credits, two record slots per bank
-  reg [1:0] credit [0:3];
+  reg [7:0] credit;
 
   wire pending_write = (pwt_match != 8'd0) | (rin_valid & (rin_index == head_index));
   wire channel_taken = rin_valid & (rin_bank == head_bank);
-  wire credit_ok = credit[head_bank] != 2'd0;
+  wire credit_ok = credit[head_bank*2 +: 2] != 2'd0;
 
   assign issue_go = head_valid & (q_empty[0] | (~pending_write & ~channel_taken & credit_ok));
   assign issue_read = issue_go & ~q_empty[0];
@@ -163,14 +163,19 @@ module jmem_issue (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    for (k = 0; k < 4; k = k + 1) begin
-      if (rst) begin
-        credit[k] <= 2'd2;
-      end else begin
-        credit[k] <= credit[k] - {1'b0, issue_read & (head_bank == k[1:0])} + {1'b0, credit_return[k]};
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_credit
+      wire taken = issue_read & (head_bank == c);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          credit[c*2 +: 2] <= 2'd2;
+        end else begin
+          credit[c*2 +: 2] <= credit[c*2 +: 2] - {1'b0, taken} + {1'b0, credit_return[c]};
+        end
       end
     end
-  end
+  endgenerate
 
 endmodule

@@ -2,7 +2,7 @@ module jmem_list_mem (
   input  wire        clk,
   input  wire        rst,
   input  wire        hold,
-  input  wire        busy,
+  input  wire        load_stop,
   input  wire        list_valid,
   output reg         list_ready,
   input  wire [31:0] list_data,
@@ -28,7 +28,7 @@ module jmem_list_mem (
       list_ready <= 1'b0;
       load_valid <= 1'b0;
     end else begin
-      list_ready <= ~hold & ~busy;
+      list_ready <= ~hold & ~load_stop;
       load_valid <= list_valid & list_ready;
     end
   end

@@ -49,13 +49,16 @@ module jmem_pwt (
     end
   end
 
-  always @(posedge clk) begin
-    for (k = 0; k < 8; k = k + 1) begin
-      if (fill[k]) begin
-        entry_index[k*11 +: 11] <= rin_index;
+  genvar e;
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_entry
+      always @(posedge clk) begin
+        if (fill[e]) begin
+          entry_index[e*11 +: 11] <= rin_index;
+        end
       end
     end
-  end
+  endgenerate
 
   // room for the record in the input register and one more behind it
   reg [3:0] used;

@@ -20,6 +20,7 @@ module jmem_regs (
   output wire [383:0] hdr_length,
   output wire         gather_start,
   output wire         busy,
+  output wire         load_stop,
   output wire         ptr_write,
   output wire [10:0]  ptr_value
 );
@@ -55,6 +56,9 @@ module jmem_regs (
   wire        write_ok = fire & cmd_write & ~write_error;
 
   assign busy = start_pending | gather_active;
+
+  // the list port closes on the edge that takes the START
+  assign load_stop = busy | (write_ok & (cmd_addr == CTRL) & cmd_wdata[0]);
   assign ptr_write = write_ok & (cmd_addr == LIST_PTR);
   assign ptr_value = cmd_wdata[10:0];
 

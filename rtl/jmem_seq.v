@@ -50,13 +50,18 @@ module jmem_seq #(
     end
   end
 
+  // the first entry of a slot is read straight from its header
+  wire        more_slots = remaining != 32'd0;
+  wire [4:0]  source_slot = cur_valid ? cur_slot : next_slot;
+  wire [10:0] source_entry = cur_valid ? cur_entry : next_base;
+  wire [11:0] source_left = cur_valid ? cur_left : next_length;
+  wire        source_final = source_left[11:1] == 11'd0;
+
   // one entry per cycle while the issue queue and the reorder buffer have room;
   // an entry released in this cycle can be reserved again in the same cycle
   wire rob_room = (rob_free != 5'd0) | rob_release;
-  wire read_go = cur_valid & (in_flight != IN_FLIGHT) & rob_room;
-  wire cur_final = cur_left[11:1] == 11'd0;
-  wire advance = ~cur_valid | (read_go & cur_final);
-  wire walk_done = ~cur_valid & (remaining == 32'd0);
+  wire read_go = (cur_valid | more_slots) & (in_flight != IN_FLIGHT) & rob_room;
+  wire walk_done = ~cur_valid & ~more_slots;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -65,23 +70,20 @@ module jmem_seq #(
     end else begin
       if (gather_start) begin
         remaining <= slot_mask;
-      end else if (advance) begin
+      end else if (read_go & ~cur_valid) begin
         remaining <= remaining & ~lowest;
       end
-      if (advance) begin
-        cur_valid <= remaining != 32'd0;
+      if (read_go) begin
+        cur_valid <= ~source_final;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (advance) begin
-      cur_slot <= next_slot;
-      cur_entry <= next_base;
-      cur_left <= next_length;
-    end else if (read_go) begin
-      cur_entry <= cur_entry + 11'd1;
-      cur_left <= cur_left - 12'd1;
+    if (read_go) begin
+      cur_slot <= source_slot;
+      cur_entry <= source_entry + 11'd1;
+      cur_left <= source_left - 12'd1;
     end
   end
 
@@ -91,16 +93,16 @@ module jmem_seq #(
       read_valid <= 1'b0;
       read_empty <= 1'b0;
     end else begin
-      read_valid <= read_go & (cur_left != 12'd0);
-      read_empty <= read_go & (cur_left == 12'd0);
+      read_valid <= read_go & (source_left != 12'd0);
+      read_empty <= read_go & (source_left == 12'd0);
     end
   end
 
   always @(posedge clk) begin
     if (read_go) begin
-      read_entry <= cur_entry;
-      read_slot <= cur_slot;
-      read_last <= cur_final;
+      read_entry <= source_entry;
+      read_slot <= source_slot;
+      read_last <= source_final;
       read_tag <= alloc_tag;
     end
   end
