@@ -1,0 +1,30 @@
+source /opt/signoff/sdc.tcl
+
+# shift clock
+create_clock -name scan_clk -period 40.0 [get_ports clk]
+
+# shift mode
+# scan_en and test_mode are held high for the whole mode: every clock gate passes the
+# clock and every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# margins
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# every port at 40% of the shift period
+set outside [at_mean_arrival scan_clk]
+set shift_inputs [get_ports -filter "direction == input" {rst_n blk_time[*] req_* scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 16.0 $shift_inputs
+set_input_delay {*}$outside -min 0.0 $shift_inputs
+set_output_delay {*}$outside -max 16.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

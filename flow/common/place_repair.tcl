@@ -1,0 +1,8 @@
+# setup repair on the legal placement, hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
