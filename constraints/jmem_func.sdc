@@ -64,8 +64,10 @@ set_input_delay {*}$axi_outside -max 6.776 [get_ports aresetn]
 set_input_delay {*}$axi_outside -min 0.0 [get_ports aresetn]
 
 # test pins
-# scan_en and test_mode stay free here, so that the flow repairs hold on the shift paths
-# with this one file.
+# Functional mode holds scan_en and test_mode low: the scan muxes pass functional data
+# and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_outside -max 3.388 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs

@@ -25,6 +25,7 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(LIST_SRAM)_fast_1p32V_m55C.lib \
                               $(BANK_VIEWS)/jmem_bank_fast.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
 # The partition's own RTL stays out: its Liberty view makes it a black box.
@@ -32,8 +33,8 @@ export VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
   jmem_sync.v jmem_reset_sync.v jmem_clock_gate.v jmem_sram_512x32.v \
   jmem_axil.v jmem_regs.v jmem_list_mem.v jmem_seq.v jmem_pwt.v jmem_issue.v \
   jmem_rec_in.v jmem_xbar.v jmem_rob.v jmem_out.v jmem.v)
-export SDC_FILE = $(TOP_ROOT)/constraints/jmem_func.sdc
-export TOP_SDC = $(SDC_FILE)
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 6000
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
@@ -57,12 +58,12 @@ export TOP_TM1_WIDTH = 10
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
-# Scan flops are stitched by location once the cells have a global placement,
-# and the placer does not time, because the scan nets are added in its hook.
+# Scan flops are stitched by location once the cells have a global placement.
+# The placer times without them, which costs nothing since the shift paths are short.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export HOLD_SLACK_MARGIN = 0.05

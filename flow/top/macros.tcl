@@ -38,22 +38,23 @@ foreach bank $banks quadrant $quadrants {
 }
 
 # list macros side by side in the band, west of the sequencer, pins facing down
-# They sit at mid height so that partition pins above and below keep a free path east.
+# They stand against the northwest partition, whose pins lie further east, so that the
+# band keeps one strip below them for the registers and the sequencer at their pins.
 set lists [instances_of RM_IHPSG13_1P_512x32*]
 set list_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
 set list_w [expr {[$list_master getWidth] / $::plan(dbu)}]
 set list_h [expr {[$list_master getHeight] / $::plan(dbu)}]
 set list_gap 40.32
 set x [expr {$::plan(core_x0) + 240.0}]
-set y [expr {round(($::plan(band_mid) - $list_h / 2.0) / 0.42) * 0.42}]
+set y [expr {floor(($::plan(band_y1) - 10.0 - $list_h) / 0.42) * 0.42}]
 foreach list $lists {
   place_fixed $list $x $y R0
   set x [expr {$x + $list_w + $list_gap}]
 }
 
 # keep-outs
-# Cells stay 10 um clear of the list macros. The centre channels between the partitions
-# and the east strip beside them stay free of cells, so that the top logic keeps to the band.
+# Cells stay 10 um clear of the list macros, and the centre channels between the
+# partitions stay free of cells so that they carry only wires.
 set block [ord::get_db_block]
 set dbu $::plan(dbu)
 foreach list $lists {
@@ -68,13 +69,19 @@ odb::dbBlockage_create $block $channel_x0 [expr {round($::plan(core_y0) * $dbu)}
   $channel_x1 [expr {round($::plan(band_y0) * $dbu)}]
 odb::dbBlockage_create $block $channel_x0 [expr {round($::plan(band_y1) * $dbu)}] \
   $channel_x1 [expr {round($::plan(core_y1) * $dbu)}]
+
+# The west channel beside the partitions and the east strip keep soft blockages: the
+# global placer leaves them to the band, and clock and repair buffers may still land there.
 set strip_x0 [expr {round(($::plan(east_x) + $::plan(bank_w)) * $dbu)}]
 set strip_x1 [expr {round($::plan(core_x1) * $dbu)}]
-if {$strip_x1 > $strip_x0} {
-  odb::dbBlockage_create $block $strip_x0 [expr {round($::plan(core_y0) * $dbu)}] \
-    $strip_x1 [expr {round($::plan(band_y0) * $dbu)}]
-  odb::dbBlockage_create $block $strip_x0 [expr {round($::plan(band_y1) * $dbu)}] \
-    $strip_x1 [expr {round($::plan(core_y1) * $dbu)}]
+set west_x0 [expr {round($::plan(core_x0) * $dbu)}]
+set west_x1 [expr {round($::plan(west_x) * $dbu)}]
+foreach {x0 x1} [list $west_x0 $west_x1 $strip_x0 $strip_x1] {
+  if {$x1 <= $x0} continue
+  foreach {y0 y1} [list $::plan(core_y0) $::plan(band_y0) $::plan(band_y1) $::plan(core_y1)] {
+    set keepout [odb::dbBlockage_create $block $x0 [expr {round($y0 * $dbu)}] $x1 [expr {round($y1 * $dbu)}]]
+    $keepout setSoft
+  }
 }
 
 foreach inst [concat $banks $lists] {

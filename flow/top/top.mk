@@ -21,7 +21,7 @@ TOP_PLACE_HOOKS := flow/top/scan_chains.tcl flow/common/scan.tcl
 
 top-synth:
 	$(call keyed_stage,$(TOP_BUILD)/synth.key,synth,$(TOP_CONFIG), \
-	  $(TOP_RTL) constraints/jmem_func.sdc $(TOP_BANK_LIBS) $(TOP_BANK_LEF), \
+	  $(TOP_RTL) constraints/jmem_func.sdc flow/top/flow.sdc $(TOP_BANK_LIBS) $(TOP_BANK_LEF), \
 	  $(TOP_BUILD)/synth.v $(TOP_BUILD)/synth.odb, \
 	  rm -rf $(TOP_RESULTS); \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth; \
@@ -41,8 +41,8 @@ top-place: top-floorplan
 	$(call keyed_stage,$(TOP_BUILD)/place.key,place,$(TOP_CONFIG), \
 	  $(TOP_BUILD)/floorplan.key $(TOP_PLACE_HOOKS), \
 	  $(TOP_BUILD)/placed.odb, \
-	  $(TOP_ORFS) do-place; \
-	  cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb; \
+	  $(TOP_ORFS) do-place do-3_6_place_repair_timing; \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb; \
 	  cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc)
 
 # constraints and taps of the placed top
