@@ -20,7 +20,6 @@ module jmem_list_mem (
   reg [10:0] load_lower;
   reg [10:0] load_upper;
   reg        upper_absent;
-  reg [1:0]  read_done;
 
   // list port
   always @(posedge clk) begin
@@ -96,21 +95,11 @@ module jmem_list_mem (
   endgenerate
 
   // capture at the macro outputs
+  // The flops load in every cycle, because an enable mux would eat into the 1.1 ns read margin.
+  // A macro holds its output between reads.
   always @(posedge clk) begin
-    if (rst) begin
-      read_done <= 2'b00;
-    end else begin
-      read_done <= read_en;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (read_done[0]) begin
-      word0 <= {rdata[0][26:16], rdata[0][10:0]};
-    end
-    if (read_done[1]) begin
-      word1 <= {rdata[1][26:16], rdata[1][10:0]};
-    end
+    word0 <= {rdata[0][26:16], rdata[0][10:0]};
+    word1 <= {rdata[1][26:16], rdata[1][10:0]};
   end
 
 endmodule

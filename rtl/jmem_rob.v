@@ -59,7 +59,7 @@ module jmem_rob #(
     end
   end
 
-  // release in allocation order; an empty-list word carries no data
+  // release in allocation order, an empty-list word without data
   assign release_go = head_ready & accept;
   assign out_word_empty = head_empty;
   assign out_slot = head_slot;

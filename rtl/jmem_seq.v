@@ -19,7 +19,7 @@ module jmem_seq #(
   output reg          gather_active
 );
 
-  // entries between the read decision and the issue stage; the issue queue has this many places
+  // entries between the read decision and the issue stage, one per place of the issue queue
   localparam IN_FLIGHT = 4;
 
   reg [31:0] remaining;
@@ -57,8 +57,8 @@ module jmem_seq #(
   wire [11:0] source_left = cur_valid ? cur_left : next_length;
   wire        source_final = source_left[11:1] == 11'd0;
 
-  // one entry per cycle while the issue queue and the reorder buffer have room;
-  // an entry released in this cycle can be reserved again in the same cycle
+  // one entry per cycle while the issue queue and the reorder buffer have room
+  // An entry released in this cycle can be reserved again in the same cycle.
   wire rob_room = (rob_free != 5'd0) | rob_release;
   wire read_go = (cur_valid | more_slots) & (in_flight != IN_FLIGHT) & rob_room;
   wire walk_done = ~cur_valid & ~more_slots;

@@ -24,7 +24,7 @@ module jmem_xbar (
   output reg  [11:0]   done_id
 );
 
-  // request channels; a write owns its bank's channel in its cycle
+  // request channels, a write owning its bank's channel
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_channel
