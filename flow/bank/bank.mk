@@ -56,3 +56,66 @@ bank-picture: bank-place
 	  openroad -exit -no_init $(COMMON_FLOW)/layout_dump.tcl > $(BANK_BUILD)/picture.log
 	$(PYTHON_EXE) $(COMMON_FLOW)/layout_image.py $(BANK_BUILD)/placed_boxes.txt $(BANK_BUILD)/placed.png
 	@echo "picture: $(BANK_BUILD)/placed.png"
+
+# ci: the flow through placement, held to clean logs and the checks of ci_checks.tcl in
+# both modes
+.PHONY: ci-bank-flow
+ci-bank-flow: bank-place
+	@for mode in func shift; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(abspath $(COMMON_FLOW)/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks_$$mode \
+	    CHECK_DB=$(abspath $(BANK_EARLY_DB)) CHECK_SDC=$(abspath constraints/jmem_bank_$$mode.sdc) \
+	    > $(BANK_BUILD)/ci_checks_$$mode.log 2>&1 || { tail -20 $(BANK_BUILD)/ci_checks_$$mode.log; exit 1; }; \
+	  tail -1 $(BANK_BUILD)/ci_checks_$$mode.log; \
+	done
+	@if $(call log_faults,$(BANK_LOGS)/1_synth.log $(BANK_LOGS)/[23]_*.log $(BANK_BUILD)/ci_checks_*.log) \
+	  || grep -H -E '^ERROR' $(BANK_LOGS)/1_[12]_yosys*.log; then \
+	  echo "ci-bank-flow: the flow logs above carry errors or warnings"; exit 1; \
+	fi
+	@echo "ci-bank-flow: passed"
+
+.PHONY: check-floorplan-bank
+check-floorplan-bank: bank-place
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(abspath $(BANK_EARLY_DB)) > $(BANK_BUILD)/check_floorplan.log 2>&1 \
+	  || { grep 'FLOORPLAN FAIL' $(BANK_BUILD)/check_floorplan.log; tail -3 $(BANK_BUILD)/check_floorplan.log; exit 1; }
+	grep '^check_floorplan:' $(BANK_BUILD)/check_floorplan.log
+
+# the floorplan check must fail on a partition with a mirrored macro, a north pin, a
+# cell in a keep-out and a broken chain, and name each of them
+BANK_BAD_DB := build/flow_bank_scratch/placed_bad.odb
+.PHONY: check-floorplan-bank-bad
+check-floorplan-bank-bad: bank-place
+	mkdir -p $(dir $(BANK_BAD_DB))
+	CHECK_SOURCE_DB=$(BANK_EARLY_DB) CHECK_DB=$(BANK_BAD_DB) openroad -exit -no_init scripts/check_floorplan_bad.tcl \
+	  > $(dir $(BANK_BAD_DB))/check_floorplan_bad_make.log
+	if $(BANK_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_DB=$(abspath $(BANK_BAD_DB)) > $(dir $(BANK_BAD_DB))/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bank-bad: the check passed a faulty partition"; exit 1; fi
+	@for fault in 'u_mem1/u_macro is MY' 'pin req_data\[0\]' 'in the keep-out of' 'chain 0'; do \
+	  grep -q "FLOORPLAN FAIL: .*$$fault" $(dir $(BANK_BAD_DB))/check_floorplan_bad.log \
+	    || { echo "check-floorplan-bank-bad: no failure names '$$fault'"; exit 1; }; \
+	done
+	@grep 'FLOORPLAN FAIL' $(dir $(BANK_BAD_DB))/check_floorplan_bad.log
+	@echo "check-floorplan-bank-bad: the check failed as expected"
+
+# the ci checks must fail on a movable macro, an unconnected supply pin, an SDC pattern
+# that matches nothing and outputs left without a delay
+BANK_CI_BAD := build/flow_bank_scratch/ci_bad
+.PHONY: ci-bank-flow-bad
+ci-bank-flow-bad: bank-place
+	mkdir -p $(BANK_CI_BAD)
+	CHECK_SOURCE_DB=$(BANK_EARLY_DB) CHECK_DB=$(BANK_CI_BAD)/placed.odb \
+	  openroad -exit -no_init $(COMMON_FLOW)/ci_bad_db.tcl > $(BANK_CI_BAD)/make.log
+	sed -e '/\$$return_outputs$$/d' constraints/jmem_bank_func.sdc > $(BANK_CI_BAD)/func.sdc
+	echo 'set_input_delay {*}$$outside -max 1.0 [get_ports no_such_port]' >> $(BANK_CI_BAD)/func.sdc
+	if $(BANK_ORFS) run RUN_SCRIPT=$(abspath $(COMMON_FLOW)/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks_bad \
+	  CHECK_DB=$(abspath $(BANK_CI_BAD)/placed.odb) CHECK_SDC=$(abspath $(BANK_CI_BAD)/func.sdc) \
+	  > $(BANK_CI_BAD)/ci_checks.log 2>&1; then \
+	  echo "ci-bank-flow-bad: the checks passed a faulty partition"; exit 1; fi
+	$(call log_faults,$(BANK_CI_BAD)/ci_checks.log) | grep -q no_such_port \
+	  || { echo "ci-bank-flow-bad: the log check missed the unmatched port"; exit 1; }
+	@for fault in 'unconstrained' 'not fixed' 'is not on a POWER net'; do \
+	  grep -q -i "$$fault" $(BANK_CI_BAD)/ci_checks.log || { echo "ci-bank-flow-bad: nothing names '$$fault'"; exit 1; }; \
+	done
+	@grep -i -E 'CHECK FAIL|no_such_port|unconstrained' $(BANK_CI_BAD)/ci_checks.log | head -8
+	@echo "ci-bank-flow-bad: the checks failed as expected"

@@ -47,6 +47,16 @@ if {$macro_master eq "" || [$macro_master getName] ne $::env(RECORD_MACRO)} {
   utl::error FLW 901 "outline: expected $::env(RECORD_MACRO) macros, found [expr {$macro_master eq "" ? "none" : [$macro_master getName]}]"
 }
 
+# every signal port but the clock gets the smallest buffer at placement
+set port_buffer [$db findMaster sg13g2_buf_1]
+set port_buffer_area [expr {double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
+set port_growth 0.0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] eq "SIGNAL" && [$port getName] ne "clk"} {
+    set port_growth [expr {$port_growth + $port_buffer_area}]
+  }
+}
+
 # core height from the macro column: two facing pairs with their channels, back to back
 set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
 set site_width [expr {double([$site getWidth]) / $dbu}]
@@ -58,7 +68,7 @@ set column [expr {4 * $macro_height + 2 * $::env(BANK_CHANNEL) + 2 * $halo_y}]
 set core_height [expr {ceil($column / $row_height - 1e-6) * $row_height}]
 
 # core width at the target utilization
-set placed_area [expr {$macro_area + $cell_area + $scan_growth + $tie_growth}]
+set placed_area [expr {$macro_area + $cell_area + $scan_growth + $tie_growth + $port_growth}]
 set core_area [expr {$placed_area / ($::env(BANK_UTILIZATION) / 100.0)}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
@@ -71,7 +81,7 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-puts [format "outline: macros %.0f um2, cells %.0f um2, scan growth %.0f um2, tie growth %.0f um2" \
-  $macro_area $cell_area $scan_growth $tie_growth]
+puts [format "outline: macros %.0f um2, cells %.0f um2, growth by scan %.0f, ties %.0f and port buffers %.0f um2" \
+  $macro_area $cell_area $scan_growth $tie_growth $port_growth]
 puts [format "outline: core %.2f x %.2f um at %s%%, die %.2f x %.2f um" \
   $core_width $core_height $::env(BANK_UTILIZATION) $die_width $die_height]

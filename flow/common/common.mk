@@ -26,3 +26,7 @@ endef
 
 # design_files JSON: the RTL list of a design description
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# log_faults LOGS: the tools' warnings and errors in the logs; an SDC pattern that
+# matches nothing shows here
+log_faults = grep -H -E '\[(ERROR|WARNING) [A-Z]+-[0-9]+\]|^Warning:' $(1)
