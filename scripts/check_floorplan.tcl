@@ -1,5 +1,3 @@
-# Holds a placed jmem_bank and its flow settings to the floorplan and scan targets of
-# the plan. Run by make check-floorplan-bank; exits 1 on any miss.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,3 @@
-# A copy of the placed partition with one fault of each kind, for make
-# check-floorplan-bank-bad: a mirrored macro, a pin on the north edge, a cell in a
-# keep-out and a broken scan chain.
 read_db $::env(CHECK_SOURCE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -23,6 +23,8 @@ bank-synth:
 	  cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_BUILD)/synth.v; \
 	  cp $(BANK_RESULTS)/1_synth.odb $(BANK_BUILD)/synth.odb; \
 	  cp $(BANK_REPORTS)/synth_stat.txt $(BANK_BUILD)/synth_stat.txt)
+	COUNT_DB=$(BANK_BUILD)/synth.odb openroad -exit -no_init $(COMMON_FLOW)/cell_count.tcl \
+	  | grep -E '^[a-z_ ]+ +[0-9]+ ' | tee $(BANK_BUILD)/synth_cells.txt
 
 bank-floorplan: bank-synth
 	$(call keyed_stage,$(BANK_BUILD)/floorplan.key,floorplan,$(BANK_CONFIG), \
@@ -49,6 +51,8 @@ bank-place-timing: bank-place
 	  TIMING_DB=$(abspath $(BANK_BUILD)/placed.odb) TIMING_PARASITICS=placement \
 	  > $(BANK_BUILD)/place_timing.rpt
 	grep '^summary' $(BANK_BUILD)/place_timing.rpt
+	COUNT_DB=$(BANK_BUILD)/placed.odb openroad -exit -no_init $(COMMON_FLOW)/cell_count.tcl \
+	  | grep -E '^[a-z_ ]+ +[0-9]+ ' | tee $(BANK_BUILD)/placed_cells.txt
 
 .PHONY: bank-picture
 bank-picture: bank-place

@@ -1,4 +1,3 @@
-# faults for the ci checks' own test: a macro left movable and a cell cut from its supply
 read_db $::env(CHECK_SOURCE_DB)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

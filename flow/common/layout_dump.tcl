@@ -1,4 +1,3 @@
-# boxes for the layout picture: die, macros, cells by top-level module, pins, supply straps
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set stream [open $::env(PICTURE_BOXES) w]
