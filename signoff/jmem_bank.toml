@@ -22,3 +22,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# partition port budgets, from the mean clock arrival at the partition's registers:
+# requests are driven by the top's issue decision through the crossbar in the cycle
+# the partition's pin register takes them, so the top keeps the larger share; the
+# return goes straight into the ROB entry decode of the next top cycle
+[[timing.port]]
+name = ["req_valid", "req_write", "req_addr*", "req_tag*", "req_wid*", "req_data*"]
+modes = ["func"]
+input_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = ["ret_valid", "ret_tag*", "ret_data*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
