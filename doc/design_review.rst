@@ -2,16 +2,23 @@
 Annonay-JMEM design review
 ==========================
 
-Before design work the plan was checked against the requirements by working
-concrete cases through it: area and pin counts against the floorplan, timing
-budgets across boundaries and corners, the clock and power plans, and the
-store's own hazards. Each row is a fault shown with its failing case, and the
-plan now carries its fix. R11 and R12 were found later, on the fixed reset and
-list-load rules, and were handled the same way.
+The specification is checked against the requirements by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the store's own
+hazards. Each row below is a fault with its failing case, the fix that the
+specification carries, and the runs that cover it. R13 and R14 come from the
+cycle model (see `Models <models.rst>`_).
 
 Severity is serious where the block would miss a requirement or lose data, and
-minor otherwise. A test or run marked planned does not exist yet. Until it
-exists and passes, a serious row is open.
+minor otherwise. A serious row stays open until every run named for it exists
+and passes. A run marked planned does not exist yet.
+
+Testbench runs are named by their file and plusargs. The top's runs
+(``tb/jmem_tb.sv``) are listed in ``design.json`` and the partition's
+(``tb/jmem_bank_tb.sv``) in ``designs/jmem_bank.json``. Both sets run in CI
+through ``make ci-bench-top`` and ``make ci-bench-bank``. The model targets
+``make model``, ``make model-east-pop`` and ``make model-east-overwrite`` are
+outside CI.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -29,22 +36,23 @@ exists and passes, a serious row is open.
      - serious
      - The bank is the XOR fold of ``index`` in 2-bit groups with
        ``index[10]``, and the bank address stays ``index[10:2]``. Every
-       power-of-two stride up to 512 now places 16 entries in each bank.
-     - ``tb/jmem_tb.sv`` run ``test=r1_stride`` (planned, not yet run)
+       power-of-two stride up to 512 places 16 entries in each bank.
+     - ``tb/jmem_tb.sv`` ``+test=gather``: the stride-32 list fails above 180
+       cycles and reports ``FIGURE stride32_list64_cycles``
    * - R2
-     - An ROB entry was held from issue to the output handshake, about 16
-       cycles, so depth 8 sustained only 0.5 neighbors per cycle. An entry
-       read while the ROB was full could wait and leave 30 cycles after its
-       list read.
+     - With an ROB entry held from issue to the output handshake, about 16
+       cycles, depth 8 sustains only 0.5 neighbors per cycle. An entry read
+       while the ROB is full can wait and leave 30 cycles after its list read.
      - serious
      - The ROB releases into a two-entry skid buffer. An entry is reserved at
        the list read, so a list word is read only when the ROB can take it,
-       and no read entry waits for ROB space. The hold is then about 17
-       cycles. Burst rate (one per cycle) and sustained rate
-       (``ROB_DEPTH``/17) are stated apart.
-     - ``tb/jmem_tb.sv`` run ``test=workload``, figures ``list64_cycles``
-       and ``nbr_latency_cycles``, and the issue-pipeline model of
-       ``make model`` (both planned, not yet run)
+       and no read entry waits for ROB space. The hold is 17 cycles. Burst
+       rate (one per cycle) and sustained rate (``ROB_DEPTH``/17) are stated
+       apart.
+     - ``tb/jmem_tb.sv`` ``+test=workload`` (``FIGURE list64_cycles`` and
+       ``nbr_latency_cycles``, limits 180 and 20) and ``+test=gather``
+       (2,048 entries at the 180-cycle rate). ``make model``: the ROB entry
+       at issue is always free.
    * - R3
      - The stated peak load, all four predictors busy, needs 4/3 reads per
        cycle, but the top sends at most one and sustains about 0.5. Through
@@ -56,21 +64,22 @@ exists and passes, a serious row is open.
        ``workload`` run gathers at the full sustained rate with a record every
        cycle, and the top's drop analysis counts each partition at its own
        run's power.
-     - ``tb/jmem_bank_tb.sv`` run ``test=workload`` and ``tb/jmem_tb.sv``
-       run ``test=workload``, feeding the drop checks of
-       ``signoff/jmem_bank.toml`` and ``signoff/jmem.toml`` (planned, not yet
-       run)
+     - ``tb/jmem_bank_tb.sv`` ``+test=workload`` (fails on any credit stall)
+       and ``tb/jmem_tb.sv`` ``+test=workload`` (fails if ``rec_ready`` is
+       ever low). The drop checks of ``signoff/jmem_bank.toml`` and
+       ``signoff/jmem.toml`` that use them are planned, not yet run.
    * - R4
      - With one fixed-point scale per field, jerk keeps 7 magnitude bits.
        Every particle below 1/254 of the largest jerk stores zero, and its
        position prediction falls to second order.
      - serious
      - Acceleration, jerk and mass are short floating point in the same
-       widths. Each axis stage gains an exponent alignment, one more cycle,
-       18 cycles in all.
-     - ``tb/jmem_bank_tb.sv`` run ``test=predict`` against the reference
-       model, with jerk and acceleration spread over every exponent (planned,
-       not yet run)
+       widths. Each axis takes five stages with the exponent shift after the
+       multiply, and the partition's latency stays 12 cycles.
+     - ``tb/jmem_bank_tb.sv`` ``+test=vectors`` against
+       ``tests/cases/bank_pred.memh`` from the reference model, with the
+       extreme mantissas and exponents, small and encounter-like acceleration
+       and jerk. ``make refcheck`` for the accuracy of the format.
    * - R5
      - ``aresetn`` falling 0.2 ns before the core edge that loads a header
        write clears the slave's enable, address and data inside the header
@@ -81,9 +90,10 @@ exists and passes, a serious row is open.
      - Both resets assert and release on their own domain's clock edge
        through a two-flop synchronizer, a fixed number of cycles after the
        pin changes. Handshakes in progress complete until then.
-     - ``tb/jmem_tb.sv`` runs ``test=reset_axi`` and ``test=reset_both``,
-       each reset at its minimum length in every cycle of a transfer between
-       ``clk`` and ``aclk`` (planned, not yet run)
+     - ``tb/jmem_tb.sv`` ``+test=resets`` and ``+test=resets +seed=3
+       +verilator+rand+reset+2``: a header write with ``aresetn`` falling in
+       every cycle of the transfer in both ``aclk`` phases, and both resets
+       together and staggered, each at its minimum length
    * - R6
      - With slots 3 and 7 selected and slot 7 of length 0, no word carries
        slot 7's end flag. A gather that waits for it never ends, and every
@@ -92,7 +102,9 @@ exists and passes, a serious row is open.
      - A selected slot of length 0 gives one word with ``nbr_last`` and
        ``nbr_empty``. A gather ends when the sequencer is done and the ROB
        and skid buffer are empty. An empty mask completes at once.
-     - ``tb/jmem_tb.sv`` run ``test=empty`` (planned, not yet run)
+     - ``tb/jmem_tb.sv`` ``+test=lists`` (empty lists and an empty mask, BUSY
+       clear within 20 cycles) and ``+test=random +seed=1`` (random masks
+       with empty slots)
    * - R7
      - A record for particle 37 whose handshake falls in the cycle a read of
        37 is checked can only be seen combinationally, leaving 4 ns for about
@@ -103,18 +115,20 @@ exists and passes, a serious row is open.
      - A record counts as accepted once it sits in the input register, which
        the compare includes, and a read checked in the handshake cycle
        returns the old record. The east stage is a two-entry skid buffer.
-     - ``tb/jmem_tb.sv`` runs ``test=hazard`` and ``test=backpressure``, and
-       the message model of ``make model`` (planned, not yet run)
+     - ``tb/jmem_tb.sv`` ``+test=ordering`` (record handshake swept across
+       the issue decision of four indices) and ``+test=gather``
+       (``nbr_ready`` falling with a word on the port, every stall length).
+       ``make model`` and ``make model-east-overwrite``.
    * - R8
      - A list word accepted in the cycle a start takes effect writes the
        single-port list macro on the same edge as the sequencer's first read.
      - serious
      - A start takes effect only once the list-load path is empty, and
        ``list_ready`` is low while a start is pending.
-     - ``tb/jmem_tb.sv`` run ``test=load_start`` and the message model of
-       ``make model`` (planned, not yet run)
+     - ``tb/jmem_tb.sv`` ``+test=lists``: a list load ending at 15 offsets
+       around the START write, and a word offered during a gather
    * - R9
-     - A band-facing row of macros left 1,720 - 2 x 784.48 = 151 um of edge
+     - A band-facing row of macros leaves 1,720 - 2 x 784.48 = 151 um of edge
        for about 490 pins. At two tracks a pin on Metal2 and Metal4
        (0.48 um) they need 314 slots of edge before any halo.
      - serious
@@ -122,9 +136,9 @@ exists and passes, a serious row is open.
        facing pairs with an interface channel each. The logic region lies on
        the inner side, and its band-facing edge of about 930 um carries all
        482 pins.
-     - The floorplan check in CI (pin sides, utilization, macro orientation)
-       on the partition's placed design, and
-       ``signoff run signoff/jmem_bank.toml --early`` (planned, not yet run)
+     - ``make check-floorplan-bank`` (pin sides, utilization, macro
+       orientation) on the partition's placed design, and ``make
+       ci-early-bank``
    * - R10
      - Balancing the band's sinks to the bare partition clock pins leaves the
        partition registers 1.4 to 2.3 ns later than the ROB and port
@@ -141,86 +155,122 @@ exists and passes, a serious row is open.
        its response never comes. It can also let the slave take an access
        after the reset has begun, into registers about to be cleared.
      - serious
-     - Quiesce. ``core_rst`` follows ``rst_req`` six ``clk`` cycles later.
-       From the first ``aclk`` edge after ``rst_req`` rises until ``core_rst``
-       has fallen, the slave takes only STATUS reads. An access taken before
-       completes, lands and gets its response within the six cycles.
-     - ``tb/jmem_tb.sv`` run ``test=reset_core``, with an access started in
-       each cycle around ``rst_req`` (planned, not yet run)
+     - Quiesce. ``core_rst`` follows ``rst_req`` six ``clk`` cycles later. No
+       ready is raised while ``rst_req`` or a quiesce stage is high, except
+       for a STATUS read. An access whose ready was raised before completes
+       at the first ``aclk`` edge after ``rst_req``, lands by edge 6 and gets
+       its response by edge 8, before ``core_rst`` acts at edge 9.
+     - ``tb/jmem_tb.sv`` ``+test=resets``: a core reset at every offset from
+       4 cycles before to 8 after an AXI4-Lite write, and during a read of
+       another register. ``+test=axi``: both resets in test mode.
    * - R12
-     - Every 32-bit load word wrote two entries. Reloading a list of odd
-       length therefore wrote one entry past its end, over the first entry of
-       the list that follows.
+     - With every 32-bit load word writing two entries, reloading a list of
+       odd length writes one entry past its end, over the first entry of the
+       list that follows.
      - serious
      - ``list_data[31]`` set marks the upper entry absent. Only entry
        ``ptr`` is written and the pointer advances by one.
-     - ``tb/jmem_tb.sv`` run ``test=load_start``, reloading an odd-length
-       list and gathering the next one (planned, not yet run)
+     - ``tb/jmem_tb.sv`` ``+test=lists``: odd-length lists reloaded between
+       two others, each gathered after the reload
+   * - R13
+     - ``nbr_ready`` enters a port register, so the skid buffer learns one
+       cycle late whether the shown word was taken. A buffer that shows its
+       head entry and pops when the registered ready is high sends a word
+       twice: shown and taken in one cycle, shown and taken again in the
+       next, then popped.
+     - serious
+     - Late select. The skid buffer keeps the shown word and its successor,
+       the registered ready selects between them through a multiplexer after
+       the skid registers, and a new word goes into the register not shown.
+     - ``make model``: every east word transferred exactly once and in order,
+       and a shown word stays until its transfer. ``make model-east-pop``
+       shows the popping buffer failing. ``tb/jmem_tb.sv`` ``+test=gather``
+       (every stall length), and every run of ``tb/jmem_tb.sv`` fails on a
+       shown word that changes before its handshake.
+   * - R14
+     - A read of index ``i`` waits as long as records of ``i`` keep being
+       accepted, because each enters the table before the previous write
+       leaves it. The rule that a read held by a pending write always clears
+       holds only when records of that index stop.
+     - serious
+     - The read issues within 4 cycles of the last accepted record of its
+       index. The wait is bounded because the corrector sends one record per
+       particle per block step, which the integration requirements state.
+     - ``make model``: the cycle model's bound ``WAIT_BOUND``.
+       ``tb/jmem_tb.sv`` ``+test=ordering``: records every cycle on a hot set
+       of 24 indices while gathers read it, and two or three records for one
+       index in flight.
    * - M1
-     - The plan said ROB depth 7 misses 180 cycles. By its own formula it did
-       not, and only depth 6 was marginal.
+     - A depth table that rules out depth 7 contradicts its own formula
+       ``64*H/ROB_DEPTH + 18`` (hold ``H``), by which only depth 6 is
+       marginal.
      - minor
-     - Arithmetic corrected. With the reservation at the list read (R2) the
-       hold is about 17 cycles. Depth 6 gives about 199 cycles, depth 7 about
-       173 and depth 8 about 154.
-     - ``list64_cycles`` of ``tb/jmem_tb.sv`` run ``test=workload``
-       (planned)
+     - With the reservation at the list read (R2) the hold is 17 cycles.
+       Depth 6 gives about 199 cycles, depth 7 about 173 and depth 8 about
+       154. The default is 8.
+     - ``FIGURE list64_cycles`` of ``tb/jmem_tb.sv`` ``+test=workload``
    * - M2
      - The partition has no bank number, so it cannot rebuild the 11-bit
        index of the prediction word.
      - minor
      - The index is kept in the ROB entry from issue.
-     - The index field is checked in every run of ``tb/jmem_tb.sv``
-       (planned)
+     - Every run of ``tb/jmem_tb.sv`` compares each word whole, index field
+       included
    * - M3
      - ``dt`` wraps at 2,048, so a step of 2,048 units reads as ``dt`` = 0.
      - minor
-     - The host keeps steps at most 1,024 units, and the prediction is
-       specified up to ``dt`` = 1,024.
-     - ``tb/jmem_bank_tb.sv`` run ``test=predict`` with ``dt`` = 0 and
-       1,024 and a block time wrapping past 2,047 (planned)
+     - The host keeps steps at most 1,024 units. The predictor is bit exact
+       for every ``dt`` from 0 to 2,047, with a 31-bit ``d3``.
+     - ``tb/jmem_bank_tb.sv`` ``+test=vectors``: ``dt`` = 0, 1, 1,024 and
+       2,047, and ``t0`` above the block time
    * - M4
      - Word-granular list loads waste entries, so 32 lists of odd length
        need more than 1,024 words.
      - minor
      - The load pointer counts entries and the list macros' bit masks write
        single entries.
-     - ``tb/jmem_tb.sv`` run ``test=load_start`` (planned)
+     - ``tb/jmem_tb.sv`` ``+test=lists``: single entries with the upper half
+       absent, odd lengths, the wrap at entry 2,047
    * - M5
      - A record buffer of one record makes a random 64-entry list take about
        205 cycles.
      - minor
      - The buffer holds two records, with two credits per bank.
-     - ``list64_cycles`` of ``tb/jmem_tb.sv`` run ``test=workload``
-       (planned)
+     - ``tb/jmem_bank_tb.sv`` ``+test=credits`` (``FIGURE
+       saturated_read_cycles``, fails below one read per three cycles) and
+       ``FIGURE list64_cycles`` of ``tb/jmem_tb.sv`` ``+test=workload``
    * - M6
      - A gather that ends at its last issue lets a block-time write land while
        predictions still read the block time.
      - minor
      - A gather runs until its last word has left, and writes are refused
        until then.
-     - ``tb/jmem_tb.sv`` run ``test=regs`` (planned)
+     - ``tb/jmem_tb.sv`` ``+test=axi``: writes refused during a gather, reads
+       answered, registers unchanged afterwards
    * - M7
-     - The ``aclk_en`` phase was unstated, and the input drove the clock gate
+     - The ``aclk_en`` phase is unstated, and the input drives the clock gate
        without a register.
      - minor
-     - ``aclk_en`` is registered, its phase is stated one cycle ahead of the
-       ``aclk`` edge, and the testbench asserts it.
-     - Assertion in every run of ``tb/jmem_tb.sv`` (planned)
+     - ``aclk_en`` is registered, and its phase is stated one cycle ahead of
+       the ``aclk`` edge.
+     - Every run of ``tb/jmem_tb.sv`` fails when an AXI4-Lite output changes
+       at a ``clk`` edge that is not an ``aclk`` edge. The seed sets the
+       phase.
    * - M8
-     - A header with base plus length beyond 2,048 wrapped silently into
+     - A header with base plus length beyond 2,048 wraps silently into
        another list.
      - minor
      - Refused with SLVERR, header unchanged.
-     - ``tb/jmem_tb.sv`` run ``test=regs`` (planned)
+     - ``tb/jmem_tb.sv`` ``+test=axi``: header limits
    * - M9
-     - STATUS could not be read during a core reset.
+     - STATUS cannot be read during a core reset.
      - minor
-     - The slave answers STATUS reads from its own domain, with CORE_RESET.
-     - ``tb/jmem_tb.sv`` run ``test=reset_core`` (planned)
+     - The slave answers STATUS reads itself, with CORE_RESET.
+     - ``tb/jmem_tb.sv`` ``+test=resets``: STATUS polled throughout a core
+       reset
    * - M10
      - Record macro data and bit-mask inputs need about 1.05 ns of hold at the
-       slow corner, not the 0.85 ns planned.
+       slow corner, not the 0.85 ns of the address inputs.
      - minor
      - The record bit masks are tied high, since records are written whole.
        Delay cells near the pins pay the data hold.

@@ -11,8 +11,9 @@ southwest corner. Signal formats and the behaviour at every port are given in
 `Interface <interface.rst>`_, and the floorplan, clocking and reset design in
 the `specification <plan.rst>`_.
 
-All outline and position figures below are plan estimates until the first
-synthesis and floorplan replace them.
+All outline and position figures below are plan estimates until the flow's
+placed designs replace them. *Core outline and port positions: to be filled
+from the top's placed design.*
 
 
 Ports and placement
@@ -68,13 +69,39 @@ Ports and placement
 Budgets are counted from the mean clock arrival at the block's port registers.
 Minimum delays are 0 ns. The block is timed with inputs driven by
 ``sg13g2_buf_4`` and outputs loaded with 10 fF on the east edge and 20 fF
-elsewhere. Every functional port is registered inside the block. In ``shift``
+elsewhere. Every functional input is captured in a register at the boundary.
+Every functional output is driven from a register, except that the ``nbr_``
+outputs pass one 2:1 multiplexer after their skid registers, with a select
+decoded from flops. No input reaches an output combinationally. In ``shift``
 mode the scan ports are held to 40% of the 40 ns ``scan_clk`` period.
 
 The core outline is about 3,510 x 2,330 um, landscape. The band that carries
 the functional ports runs across the middle of the core, about 300 um high, so
 the west inputs and the east output lie within that height around the core's
 horizontal centre line.
+
+
+Operation
+=========
+
+Neighbor output
+---------------
+
+The east port is a plain valid/ready handshake. A word is transferred at each
+``clk`` edge at which ``nbr_valid`` and ``nbr_ready`` are both high, and with
+``nbr_ready`` held high the block sends one word per cycle. A word shown with
+``nbr_ready`` low stays on the port unchanged until its handshake. ``nbr_ready``
+may change in any cycle, and the block needs no lead time on it.
+
+Gather start
+------------
+
+A START write lands in the core 2 ``clk`` cycles after its AXI4-Lite
+handshake, and ``list_ready`` falls on that edge. With no list word in the
+load path, the first list read follows 6 cycles after the handshake and the
+first ``nbr_valid`` 23 cycles after it. A list word still in the load path
+delays the start until it has been written. Each later word follows at most
+one per cycle, 17 cycles after its list read when nothing contends.
 
 
 Clocks and phases
@@ -120,22 +147,55 @@ run during both resets.
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Core and partitions. The core reset starts 8 cycles after the pin is
-       first sampled low and ends 8 cycles after it is sampled high, and the
-       partitions follow 2 cycles later. Records
-       and list words accepted before it acts are written. The SRAM contents
-       are kept.
+     - Core and partitions. Records and list words accepted before it acts
+       are written. The SRAM contents are kept.
    * - ``aresetn``
-     - 3 ``aclk`` cycles
+     - 3 ``aclk`` cycles (6 ``clk`` cycles)
      - AXI4-Lite slave only. Core registers, lists and a running gather are
        kept.
+
+The core reset runs as follows, with edge 1 the first ``clk`` edge at which
+``rst_n`` is sampled low and edge ``L+1`` the first at which it is sampled
+high again.
+
+.. list-table:: Core reset at the ports
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - 2
+     - CORE_RESET in STATUS reads 1. No AXI4-Lite access other than a STATUS
+       read is accepted from here, except one whose ready was already raised.
+   * - 3
+     - ``rec_ready`` and ``list_ready`` fall
+   * - 8
+     - responses of accesses accepted before the reset given
+   * - 9
+     - top registers cleared, ``nbr_valid`` low
+   * - 11
+     - partitions cleared
+   * - ``L+9``
+     - top out of reset, ``rec_ready`` and ``list_ready`` high again
+   * - ``L+9`` or ``L+10``
+     - first ``aclk`` edge at which the slave raises a ready for any access
+   * - ``L+11``
+     - partitions out of reset
+
+The 16-cycle minimum of ``rst_n`` is the sum of the synchronizer, the quiesce
+delay, the partition reset registers and the cycles in which the top takes
+the partitions' last outputs (12 cycles), with 4 cycles of margin. The
+``aresetn`` minimum covers the two-flop synchronizer and the edge that clears
+the slave. The derivations are in the `specification <plan.rst>`_.
 
 The two resets are independent and may be applied alone or together. During a
 core reset the AXI4-Lite slave still answers STATUS reads, with CORE_RESET
 = 1. Software should wait for CORE_RESET = 0 before other accesses, since
-those wait without a handshake until the core reset ends. The slave follows
-``aresetn`` two ``aclk`` cycles late, so a response that it presents in the
-first two ``aclk`` cycles of ``aresetn`` low is to be ignored by the master.
+those wait without a handshake until the core reset ends. ``axi_rst`` acts
+two ``aclk`` cycles after ``aresetn`` is first sampled low and clears every
+ready and valid output of the slave. A response that the slave presents in
+the first two ``aclk`` cycles of ``aresetn`` low is to be ignored by the
+master, because it may be withdrawn before its handshake.
 
 
 Hand-off views
@@ -218,6 +278,11 @@ The chip must guarantee the following.
   times that ``clk`` runs.
 - Every timestep at most 1,024 block-time units, so that
   ``(blk_time - t0) mod 2048`` never exceeds 1,024 for a particle in a gather.
+  The prediction is computed exactly for any ``dt``, but is physically
+  meaningful only up to that limit.
+- Each particle's corrected record sent once per block step. A read of an
+  index waits while records of that index keep arriving, and issues within 4
+  cycles of the last one.
 - ``rst_n`` low for at least 16 ``clk`` cycles and ``aresetn`` for at least 3
   ``aclk`` cycles, each driven from its own clock domain, with the clocks
   running.

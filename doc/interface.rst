@@ -12,8 +12,9 @@ On every valid/ready port a transfer takes place at a ``clk`` rising edge at
 which both valid and ready are high. Once valid is high it stays high, and the
 data stays unchanged, until the transfer. The block keeps this rule on
 ``nbr_`` and requires it on ``rec_`` and ``list_``. Every functional input is
-captured in a register at the boundary, and every functional output is driven
-from a register.
+captured in a register at the boundary. Every functional output is driven from
+a register, except the ``nbr_`` outputs, which pass one multiplexer after their
+registers (see `Output word`_). No input reaches an output combinationally.
 
 
 Top ports
@@ -303,16 +304,31 @@ Output word
 order, and within a slot in list order. ``nbr_slot`` gives the slot,
 ``nbr_last`` marks the last word of each slot, and ``nbr_empty`` marks the
 single word of a selected slot of length 0, which carries ``nbr_last`` = 1 and
-``nbr_data`` = 0.
+``nbr_data`` = 0 (index field included).
+
+The port moves one word per cycle while ``nbr_ready`` stays high. A word is
+transferred at each ``clk`` edge at which ``nbr_valid`` and ``nbr_ready`` are
+both high, and the next word, if one is held, is shown in the following cycle.
+``nbr_ready`` enters a port register, so the skid buffer learns one cycle late
+whether its shown word was taken. It therefore keeps the shown word and its
+successor in two registers. ``nbr_data``, ``nbr_slot``, ``nbr_last`` and
+``nbr_empty`` are driven from these two registers through one 2:1
+multiplexer. Its select, and ``nbr_valid``, are decoded from flops only (the
+``nbr_ready`` port register, the shown pointer, the shown-valid flag and the
+word count). A new word is always written into the register that is not
+shown.
 
 
 Partition ports
 ===============
 
-Cycle numbers are those of the read pipeline, counted from the list read. The
-partition's budgets are the project's own and are set in its constraints from
-the top floorplan. The plan gives the partition 2.2 ns of each 8.47 ns cycle
-at its pins (input and output delay 6.2 ns) and the top the rest.
+Cycle numbers are those of the read pipeline in the
+`specification <plan.rst>`_, counted from the list read. The partition's
+budgets are the project's own and are set in its constraints. The partition
+has 2.2 ns of each 8.47 ns cycle at its pins (input and output delay 6.2 ns)
+and the top the rest, until the top floorplan gives measured wire delays.
+*Measured wire delays across the partition boundary: to be filled from the
+top's placed design.*
 
 .. list-table:: Ports of ``jmem_bank``
    :header-rows: 1
@@ -330,7 +346,7 @@ at its pins (input and output delay 6.2 ns) and the top the rest.
      - in
      - 1
      - synchronous reset, active low, driven from a register in the top and
-       registered again at the pin
+       registered again at the pin. One low cycle resets the partition.
    * - ``blk_time``
      - in
      - 11
@@ -338,7 +354,7 @@ at its pins (input and output delay 6.2 ns) and the top the rest.
    * - ``req_valid``
      - in
      - 1
-     - request in cycle 2, at most one per cycle
+     - request in cycle 2, at most one per cycle, no read without a credit
    * - ``req_write``
      - in
      - 1
@@ -362,7 +378,8 @@ at its pins (input and output delay 6.2 ns) and the top the rest.
    * - ``req_credit``
      - out
      - 1
-     - one-cycle pulse, registered: one record-buffer slot freed
+     - one-cycle pulse, registered, in the cycle after the predictor takes a
+       record: one record-buffer slot freed
    * - ``wr_done``
      - out
      - 1
@@ -370,7 +387,7 @@ at its pins (input and output delay 6.2 ns) and the top the rest.
    * - ``wr_id``
      - out
      - 3
-     - ``req_wid`` of that write
+     - ``req_wid`` of that write, held until the next write's ``wr_done``
    * - ``ret_valid``
      - out
      - 1
@@ -379,11 +396,11 @@ at its pins (input and output delay 6.2 ns) and the top the rest.
    * - ``ret_tag``
      - out
      - 4
-     - ``req_tag`` of that read
+     - ``req_tag`` of that read, valid only while ``ret_valid`` is high
    * - ``ret_data``
      - out
      - 179
-     - prediction word bits [178:0]
+     - prediction word bits [178:0], valid only while ``ret_valid`` is high
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -399,26 +416,42 @@ at its pins (input and output delay 6.2 ns) and the top the rest.
 
 The ``req_`` signals are driven in cycle 2 from the top's issue registers
 through the crossbar without a register between, and sit in the partition's
-request register in cycle 3. The partition performs each request in cycle 4 in
-all four record macros, one request per cycle, in channel order. A read's
-record is captured at cycle 5 and written to the record buffer of two records.
-The predictor takes one record every three cycles and pulses ``req_credit``
-for each take. Returns leave in the order of the partition's reads, 12 cycles
-after the request register when the buffer is empty and the predictor idle,
-and later when a record waits in the buffer. The top never sends a read without
-a credit, and a partition's behaviour on a third buffered record is not
-specified.
+request register in cycle 3. The partition performs each request on the edge
+that opens cycle 4, in all four record macros, one request per cycle, in
+channel order. A write raises ``wr_done`` and ``wr_id`` in cycle 4.
 
-A request in the request register when the partition's reset acts is dropped.
-After reset the record buffer is empty and ``req_credit``, ``wr_done`` and
-``ret_valid`` are low.
+A read's record is held in the capture flops at the macro outputs in cycle 5
+and written into the next entry of the record buffer in cycle 6. The
+predictor takes a record at most every third cycle, from the capture flops
+when the buffer is empty and otherwise from the oldest entry, and
+``req_credit`` is high in the cycle after each take. The record is also written
+into its entry when the predictor takes it at once, because the predictor
+reads its fields from the entry until four cycles after the take. A new record
+can reach that entry five cycles after the take at the earliest, because its
+read cannot be sent before the cycle in which ``req_credit`` is high.
+
+Returns leave in the order of the partition's reads, 12 cycles after the
+request register when the buffer is empty and the predictor idle, and later
+when a record waits in the buffer. The return register is loaded one axis per
+cycle, so parts of ``ret_tag`` and ``ret_data`` change in the two cycles
+before ``ret_valid`` and they must be taken only with it. The top never sends
+a read without a credit, and a partition's behaviour on a third buffered
+record is not specified.
+
+The partition registers ``rst_n`` at its pin. In a cycle in which that
+register holds reset, a request in the request register is dropped with no
+SRAM access and no ``wr_done``, and the record buffer, the predictor sequence
+and every output pulse are cleared at the end of that cycle. After reset the
+record buffer is empty and ``req_credit``, ``wr_done`` and ``ret_valid`` are
+low. Pulses from before the reset can still leave in the cycle in which the
+pin falls and in the next one.
 
 
 Registers
 =========
 
-The AXI4-Lite slave decodes byte addresses ``awaddr[7:2]`` and
-``araddr[7:2]``. Every register is 32 bits. Reserved bits read as 0 and are
+The AXI4-Lite slave decodes byte addresses from ``awaddr[7:2]`` and
+``araddr[7:2]``, and ignores address bits [1:0]. Every register is 32 bits. Reserved bits read as 0 and are
 ignored on write. The registers other than STATUS lie in the core domain and
 take their reset values from the core reset.
 
@@ -482,19 +515,24 @@ take their reset values from the core reset.
      - the list-load path holds no word
 
 After a core reset STATUS reads BUSY = 0, CORE_RESET = 0 and LOAD_EMPTY = 1.
-The slave answers every STATUS read from its own domain, also during a core
-reset. BUSY and LOAD_EMPTY show the core's state, which is 0 and 1 once
-``core_rst`` has acted.
+The slave answers every STATUS read itself, also during a core reset, from
+BUSY, CORE_RESET and LOAD_EMPTY sampled at the read's handshake edge. BUSY and
+LOAD_EMPTY show the core's state, which is 0 and 1 once ``core_rst`` has
+acted.
 
 AXI4-Lite behaviour
 -------------------
 
-The slave serves one access at a time. It takes the address and data of a
-write in the same cycle, once both ``s_axil_awvalid`` and ``s_axil_wvalid``
-are high, and gives the write response after the write has taken effect, so a
-read that follows a write's response returns the new value. When a write and a
-read are both waiting, the write is served first. A response is held until the
-master takes it.
+The slave serves one access at a time. It samples the address, and for a
+write the data, at an ``aclk`` edge and raises the ready at the next
+``aclk`` edge, so the handshake takes place at the third ``aclk`` edge at
+which the access is offered, at the earliest. It takes the address and data of a write on the same edge,
+once both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. The command
+reaches the core registers 2 ``clk`` cycles after the handshake, and the
+write response follows after the write has taken effect, so a read that
+follows a write's response returns the new value. When a write and a read are
+both waiting, the write is served first. A response is held until the master
+takes it.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -533,64 +571,86 @@ holds either way.
      - Outcome
    * - record write and list read of the same index
      - A read whose issue decision falls in or before the cycle of the
-       record's port handshake returns the old record. A read checked later is
-       held until the record's write has been acknowledged, and returns the
-       new record. At the ports, a record whose handshake comes before the
-       START write is always seen. For a record that arrives during the
-       gather the order is free, and the prediction is made from either the
-       whole old or the whole new record, never a mix.
+       record's port handshake is issued and returns the old record. From the
+       next cycle the index is in the ``jmem_rec_in`` register and then in the
+       table, and reads of it are held. The table entry clears at the end of
+       the cycle in which ``wr_done`` sits in the top's port register, and the
+       held read issues in the cycle after and returns the new record. At the
+       ports, a record whose handshake comes before the START write is always
+       seen. For a record that arrives during the gather the order is free,
+       and the prediction is made from either the whole old or the whole new
+       record, never a mix.
    * - two records for one index in flight
      - Written in acceptance order, so the later record stays. A read of that
        index waits until both have landed.
+   * - records of one index arriving without a break
+     - A read of that index waits as long as its records keep arriving,
+       because each enters the table before the previous one leaves. It
+       issues within 4 cycles of the last accepted record of its index. The
+       corrector sends each particle's record once per block step, which
+       bounds the wait.
    * - list load and gather start
-     - The start stays pending (BUSY = 1, ``list_ready`` low) until the
-       list-load path is empty. Every word accepted before ``list_ready``
-       fell is in the list memory before the first list read. No word is
-       accepted while a start is pending or a gather runs.
+     - START closes the list port on the edge at which it lands in the
+       registers. A word accepted on that edge is written on the next edge.
+       The gather starts only when ``list_ready`` is low and the load register
+       is empty, so every word accepted before ``list_ready`` fell is in the
+       list memory before the first list read. No word is accepted while a
+       start is pending or a gather runs.
    * - configuration write during a gather
      - Every write while BUSY is 1 (CTRL, SLOT_MASK, BLK_TIME, LIST_PTR, HDR)
-       gets SLVERR and changes nothing, so block time, headers and mask are
-       constant from the start until the last word's handshake. Reads are
-       answered normally.
-   * - header overrun
-     - A header write with base + length above 2,048 gets SLVERR and leaves
-       the header unchanged. Base + length equal to 2,048 is accepted.
-       Headers of different slots may overlap.
-   * - empty list
-     - A selected slot of length 0 gives one word with ``nbr_last`` = 1,
-       ``nbr_empty`` = 1, ``nbr_data`` = 0 and its slot in ``nbr_slot``. It
-       takes an ROB entry and keeps its place in slot order, and no bank is
-       read.
-   * - empty mask
-     - START with SLOT_MASK = 0 completes without an output word. BUSY
-       returns to 0 within *a number of cycles to be filled from the RTL*.
+       gets SLVERR and changes nothing, START included, so block time,
+       headers and mask are constant from the start until the last word's
+       handshake. Reads are answered normally. A gather ends after the last
+       word's handshake, once the sequencer has finished and the ROB and the
+       skid buffer are empty.
    * - START while BUSY
      - SLVERR, the running gather is unaffected.
+   * - header overrun
+     - A header write with base + length above 2,048 gets SLVERR and leaves
+       the header unchanged. Base + length equal to 2,048 is accepted. The
+       length is field [27:16] (12 bits). Headers of different slots may
+       overlap.
+   * - empty list
+     - A selected slot of length 0 gives one word with ``nbr_last`` = 1,
+       ``nbr_empty`` = 1, ``nbr_data`` = 0 (index field included) and its slot
+       in ``nbr_slot``. It takes an ROB entry and keeps its place in slot
+       order, and no bank is read.
+   * - empty mask
+     - START with SLOT_MASK = 0 completes without an output word. BUSY stays
+       1 for 2 ``clk`` cycles after the START lands and is 0 by the edge that
+       raises that write's ``s_axil_bvalid``.
    * - AXI access when a core reset is pending or active
-     - From the first ``aclk`` edge after ``rst_req`` rises until the first
-       ``aclk`` edge at which ``core_rst`` is low, the slave takes only STATUS
-       reads, which return CORE_RESET = 1. Other accesses wait without a
-       handshake and are served after the reset. A waiting write does not
-       block STATUS reads. A waiting read of another register blocks the read
-       channel until the reset ends. An access taken before the slave saw the
-       pending reset completes, its write lands before ``core_rst`` rises,
-       and its response is given.
+     - No ready is raised while ``rst_req`` or a quiesce stage is high, except
+       ``s_axil_arready`` for a STATUS read, which returns CORE_RESET = 1.
+       Other accesses wait without a handshake and are served after the
+       reset. A waiting write does not block STATUS reads. A waiting read of
+       another register blocks the read channel until the reset ends. An
+       access whose ready was raised at the ``aclk`` edge before the slave saw
+       ``rst_req`` completes its handshake at the first ``aclk`` edge after
+       (edge 3 or 4 of the core reset sequence in the
+       `specification <plan.rst>`_), its command lands by edge 6 and its
+       response is given by edge 8, before ``core_rst`` acts at edge 9. No
+       access is therefore accepted while any core logic is in reset, and an
+       accepted access always completes. After the reset a ready is raised at
+       the first ``aclk`` edge at which ``rst_req`` and every quiesce stage
+       are low.
    * - AXI access when the AXI4-Lite reset acts
-     - Handshakes complete normally until ``axi_rst`` acts. From then until
-       it releases, every ready and valid output of the slave is low. A write
-       already handed to the core lands whole or not at all, and a pending
-       response is dropped. Core registers are kept.
+     - Handshakes complete normally until ``axi_rst`` acts. ``axi_rst`` clears
+       every ready and valid output of the slave, and they stay low until it
+       releases. A command already handed to the core lands whole, because
+       the core reads it only on ``aclk`` edges. A response that arrives later
+       is dropped. Core registers are kept.
    * - access in the first cycle after a reset
      - Served normally, after ``core_rst`` has fallen (core reset) or after
        ``axi_rst`` has released (AXI4-Lite reset).
    * - record or list word offered during a core reset
-     - Not accepted, ``rec_ready`` and ``list_ready`` are low from the edge
+     - Not accepted. ``rec_ready`` and ``list_ready`` are low from the edge
        after ``rst_req`` rises until the edge after ``core_rst`` falls. Every
        record and word accepted before is written.
    * - ``nbr_ready`` falling with a word on the port
      - No transfer. The word stays on the port unchanged, with ``nbr_valid``
-       high, until a handshake. The next word waits in the skid buffer, and
-       no word is lost or repeated.
+       high, until its handshake. The next word waits in the second skid
+       register, and no word is lost or repeated.
    * - word on the ``nbr_`` port when the core reset acts
      - ``nbr_valid`` falls without a transfer and the word is dropped with
        the rest of the gather.
@@ -602,10 +662,9 @@ holds either way.
      - The pointer counts modulo 2,048. A word loaded at ``ptr`` = 2047 with
        bit 31 clear writes entry 2047 and entry 0 and leaves the pointer
        at 1.
-   * - LIST_PTR write during loading
-     - The write takes effect on one ``clk`` edge. A word written to the list
-       memory on that edge goes to the old pointer, and the written value
-       replaces that word's advance. Words written later start from the new
+   * - LIST_PTR write and a load word on the same edge
+     - The AXI4-Lite value wins. The word is written at the old pointer, and
+       its advance is dropped. Words written later start from the new
        pointer. At the ports, words accepted before the write's data
        handshake use the old pointer sequence and words accepted after its
        response use the new one. Between the two the split is free. Each word
@@ -613,5 +672,7 @@ holds either way.
        write LIST_PTR with LOAD_EMPTY = 1 and no word offered.
    * - ``s_axil_wstrb`` not all ones
      - SLVERR and nothing written, also for CTRL and LIST_PTR.
+   * - address bits [1:0] other than 0
+     - Ignored. The access goes to the register at ``addr[7:2]``.
    * - read and write of one register offered together
      - The write is served first, and the read returns the new value.
