@@ -8,6 +8,15 @@ proc scan_flops {} {
   return $flops
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
@@ -35,8 +44,10 @@ proc swap_scan_flops {enable_port} {
 
 # Stitch the scan flops into one chain per port pair. The flops are split by x
 # into equal chains, and each chain runs up and down strips of its own range, so
-# that it starts and ends at the pin edge.
-proc stitch_scan_chains {inputs outputs report} {
+# that it starts and ends at the pin edge. A flop whose name matches a pattern of
+# avoid_last (a synchronizer's first stage) is moved from the end to the start of its
+# chain, so that it never drives a scan output.
+proc stitch_scan_chains {inputs outputs report {avoid_last {}}} {
   set block [ord::get_db_block]
   set chains [llength $inputs]
   set flops {}
@@ -61,6 +72,11 @@ proc stitch_scan_chains {inputs outputs report} {
         [expr {($strip + 1) * [llength $members] / $strips - 1}]]
       set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
       lappend order {*}[lsort -integer $direction -index 1 $part]
+    }
+    set moves 0
+    while {$moves < [llength $order] && [matches_any [[lindex $order end 2] getName] $avoid_last]} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+      incr moves
     }
 
     set previous [port_net [lindex $inputs $chain]]
