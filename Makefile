@@ -28,4 +28,5 @@ ci-early-top: top-synth
 -include model/model.mk
 -include flow/common/common.mk
 -include flow/bank/bank.mk
+-include flow/bank/views.mk
 -include flow/top/top.mk
