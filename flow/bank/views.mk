@@ -1,0 +1,64 @@
+BANK_VIEWS := $(BANK_BUILD)/views
+BANK_VIEW_CORNERS := slow typ fast
+BANK_VIEW_HOOKS := flow/bank/views.tcl flow/bank/views_check.tcl flow/bank/views_check_lef.tcl
+
+# bank_views DB, DIR, CLOCK_TREE: the abstract and one Liberty view a corner, each
+# corner in a session of its own
+# With several corners loaded, every view would get the slow corner's clock-to-output.
+# The views' SDC leaves the clock port without a driving cell, which write_timing_model
+# would otherwise add to every arc.
+define bank_views
+	mkdir -p $(2); \
+	sed -e '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $(BANK_SDC) > $(2)/views.sdc; \
+	grep -q '^set_driving_cell .*all_inputs -no_clocks' $(2)/views.sdc \
+	  || { echo "views: the driving cell of $(BANK_SDC) is not set on all inputs"; exit 1; }; \
+	lef=1; \
+	for corner in $(BANK_VIEW_CORNERS); do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/bank/views.tcl) RUN_LOG_NAME_STEM=$(notdir $(2))_$$corner \
+	    CORNERS=$$corner VIEWS_DB=$(abspath $(1)) VIEWS_SDC=$(abspath $(2)/views.sdc) \
+	    VIEWS_DIR=$(abspath $(2)) VIEWS_LEF=$$lef VIEWS_CLOCK_TREE=$(3) > $(2)/$$corner.log 2>&1 \
+	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
+	  lef=; \
+	done
+endef
+
+# bank_views_check DB, DIR: the abstract against the placed die and pins, each Liberty
+# view in OpenSTA against the RTL's ports
+define bank_views_check
+	status=0; \
+	VIEWS_DB=$(1) VIEWS_LEF=$(2)/jmem_bank.lef VIEWS_DESIGN=jmem_bank \
+	  openroad -no_init -exit flow/bank/views_check_lef.tcl > $(2)/check_lef.log 2>&1 || status=1; \
+	VIEWS_LIBS="$(foreach corner,$(BANK_VIEW_CORNERS),$(2)/jmem_bank_$(corner).lib)" VIEWS_RTL=rtl/jmem_bank.v \
+	  VIEWS_DESIGN=jmem_bank sta -no_init -exit flow/bank/views_check.tcl > $(2)/check_lib.log 2>&1 || status=1; \
+	if grep -E '^(Warning|Error)' $(2)/check_lib.log; then echo "views: OpenSTA warns on the views"; status=1; fi; \
+	grep -h -E '^views:|VIEWS FAIL|ERROR|^Error' $(2)/check_lef.log $(2)/check_lib.log; \
+	exit $$status
+endef
+
+.PHONY: bank-views bank-views-check
+bank-views: bank-place
+	$(call keyed_stage,$(BANK_BUILD)/views.key,generate_abstract,$(BANK_CONFIG), \
+	  $(BANK_BUILD)/place.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
+	  $(BANK_VIEWS)/jmem_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/jmem_bank_$(corner).lib), \
+	  $(call bank_views,$(BANK_EARLY_DB),$(BANK_VIEWS),0))
+	@$(call bank_views_check,$(BANK_EARLY_DB),$(BANK_VIEWS))
+
+# the view checks must fail on a pin off the south edge, a narrower outline and a
+# Liberty view that lacks a port
+BANK_VIEWS_BAD := build/flow_bank_scratch/views_bad
+.PHONY: bank-views-bad
+bank-views-bad: bank-views
+	rm -rf $(BANK_VIEWS_BAD)
+	mkdir -p $(BANK_VIEWS_BAD)
+	sed -e '/^  PIN req_valid$$/,/^  END req_valid$$/s/RECT  \([0-9.]*\) 0 \([0-9.]*\) 1 ;/RECT  \1 993.14 \2 994.14 ;/' \
+	  -e 's/^  SIZE 1640.16 BY/  SIZE 1600.00 BY/' $(BANK_VIEWS)/jmem_bank.lef > $(BANK_VIEWS_BAD)/jmem_bank.lef
+	cp $(BANK_VIEWS)/jmem_bank_*.lib $(BANK_VIEWS_BAD)/
+	sed -i -e 's/pin("wr_done")/pin("wr_finished")/' $(BANK_VIEWS_BAD)/jmem_bank_typ.lib
+	if ( $(call bank_views_check,$(BANK_EARLY_DB),$(BANK_VIEWS_BAD)) ) > $(BANK_VIEWS_BAD)/make.log 2>&1; then \
+	  echo "bank-views-bad: the checks passed faulty views"; exit 1; fi
+	@for fault in 'pin req_valid is at y' 'is 1600.000 x' 'lacks port wr_done' 'has port wr_finished'; do \
+	  grep -q "VIEWS FAIL: .*$$fault" $(BANK_VIEWS_BAD)/*.log \
+	    || { echo "bank-views-bad: no failure names '$$fault'"; exit 1; }; \
+	done
+	@grep -h 'VIEWS FAIL' $(BANK_VIEWS_BAD)/*.log
+	@echo "bank-views-bad: the checks failed as expected"

@@ -1,0 +1,72 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEWS_DB)
+
+# constraints
+if {[env_var_equals VIEWS_CLOCK_TREE 1]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(VIEWS_SDC)
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 930 "views: one corner a session, not $corner"
+}
+
+# parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_equals VIEWS_CLOCK_TREE 1]} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# The model takes the clock's source latency into every arc; the top gives its own.
+set_clock_latency -source 0 [all_clocks]
+
+# views
+file mkdir $::env(VIEWS_DIR)
+set lib $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+
+# supply pins
+# The model writes the supply ports as signal inputs. They become pg_pins on the
+# corner's voltage, as in the record macro's view, so the signal ports match the RTL.
+set stream [open $lib]
+set text [read $stream]
+close $stream
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+  utl::error FLW 933 "views: no nom_voltage in $lib"
+}
+set maps ""
+foreach net [[ord::get_db_block] getNets] {
+  set type [$net getSigType]
+  if {![$net isSpecial] || $type ni {POWER GROUND}} continue
+  set name [$net getName]
+  set level [expr {$type eq "POWER" ? $voltage : 0.0}]
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  append maps "  voltage_map ($name, $level);\n"
+  if {![regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text \
+      "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $pg_type;\n    }" text]} {
+    utl::error FLW 934 "views: no supply pin $name in $lib"
+  }
+}
+regsub {(nom_voltage\s*:[^\n]*\n)} $text "\\1$maps" text
+set stream [open $lib w]
+puts -nonewline $stream $text
+close $stream
+if {[env_var_exists_and_non_empty VIEWS_LEF]} {
+  set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The partition has only its supply straps on TopMetal1, and the top runs its own
+  # straps between them, so the obstruction that covers the whole layer is dropped.
+  set stream [open $lef]
+  set text [read $stream]
+  close $stream
+  if {![regsub {\n *LAYER TopMetal1 ;\n *RECT [-0-9. ]+ ;(\n *END\nEND )} $text {\1} text]} {
+    utl::error FLW 932 "views: no TopMetal1 obstruction at the end of $lef"
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream $text
+  close $stream
+}
+utl::info FLW 931 "views: $corner written to $::env(VIEWS_DIR)"
