@@ -13,15 +13,19 @@ all: test
 test: ci-bench-bank ci-bench-top ci-bank-flow check-floorplan-bank ci-early-bank ci-early-top
 
 ci-bench-bank:
-	$(SIGNOFF) run signoff/jmem_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_bench_bank
+	$(SIGNOFF) run signoff/jmem_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_bench_bank
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/jmem.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_bench_top
+	$(SIGNOFF) run signoff/jmem.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_bench_top
 
 ci-early-bank: ci-bank-flow
 	$(SIGNOFF) run signoff/jmem_bank.toml --early $(BANK_EARLY_DB) --out $(SIGNOFF_OUT)/ci_early_bank
 
-ci-early-top: top-synth
+# the top reads the partition's views, so they are built first and the top's
+# stages run in a make of their own that sees them
+ci-early-top: ci-bank-flow
+	$(MAKE) bank-views
+	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/jmem.toml --early $(TOP_EARLY_DB) --out $(SIGNOFF_OUT)/ci_early_top
 
 -include ref/ref.mk
