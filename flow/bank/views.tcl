@@ -2,22 +2,25 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEWS_DB)
 
-# constraints
-if {[env_var_equals VIEWS_CLOCK_TREE 1]} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(VIEWS_SDC)
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   utl::error FLW 930 "views: one corner a session, not $corner"
 }
 
-# parasitics
+# parasitics and constraints
+# Before the tree the clock is ideal and its net is estimated without wires, as in the
+# flow. After it the SDC is read once the wires are estimated, since its port budgets
+# refer to the mean clock arrival.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[env_var_equals VIEWS_CLOCK_TREE 1]} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(VIEWS_SDC)
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 # The model takes the clock's source latency into every arc; the top gives its own.
 set_clock_latency -source 0 [all_clocks]
