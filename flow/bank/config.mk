@@ -59,8 +59,13 @@ export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/place_repair.tcl
 
 # clock tree
-# The kit's fanout limit of 8 holds on the clock too.
+# The kit's fanout limit of 8 holds on the clock too. With 100 um between buffers,
+# branch points of the gated trees drove 16 buffers.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 50
 export HOLD_SLACK_MARGIN = 0.05
+# Timing is repaired once the port budgets follow the tree: the hook reads the SDC
+# again from BANK_CTS_SDC, since the flow has unset SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts.tcl

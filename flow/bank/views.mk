@@ -62,3 +62,35 @@ bank-views-bad: bank-views
 	done
 	@grep -h 'VIEWS FAIL' $(BANK_VIEWS_BAD)/*.log
 	@echo "bank-views-bad: the checks failed as expected"
+
+# clock tree
+BANK_CTS_HOOKS := flow/bank/cts.tcl
+BANK_CTS_DB := $(BANK_BUILD)/cts.odb
+
+.PHONY: bank-cts bank-cts-report
+bank-cts: bank-place
+	$(call keyed_stage,$(BANK_BUILD)/cts.key,cts,$(BANK_CONFIG), \
+	  $(BANK_BUILD)/place.key $(BANK_SDC) $(BANK_CTS_HOOKS), \
+	  $(BANK_CTS_DB), \
+	  cp $(BANK_EARLY_DB) $(BANK_RESULTS)/3_place.odb; \
+	  cp $(BANK_BUILD)/placed.sdc $(BANK_RESULTS)/3_place.sdc; \
+	  $(BANK_ORFS) do-cts BANK_CTS_SDC=$(abspath $(BANK_SDC)); \
+	  cp $(BANK_RESULTS)/4_cts.odb $(BANK_CTS_DB); \
+	  cp $(BANK_RESULTS)/4_cts.sdc $(BANK_BUILD)/cts.sdc)
+
+bank-cts-report: bank-cts
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/bank/cts_report.tcl) RUN_LOG_NAME_STEM=cts_report \
+	  CTS_DB=$(abspath $(BANK_CTS_DB)) BANK_CTS_SDC=$(abspath $(BANK_SDC)) > $(BANK_BUILD)/cts_report.rpt 2>&1
+	grep -E '^(summary|insertion|spread|cells|macro input)' $(BANK_BUILD)/cts_report.rpt
+	COUNT_DB=$(BANK_CTS_DB) openroad -exit -no_init $(COMMON_FLOW)/cell_count.tcl \
+	  | grep -E '^[a-z_ ]+ +[0-9]+ ' | tee $(BANK_BUILD)/cts_cells.txt
+
+# views of the clock tree database, for the top once it times against the built tree
+BANK_VIEWS_CTS := $(BANK_BUILD)/views_cts
+.PHONY: bank-views-cts
+bank-views-cts: bank-cts
+	$(call keyed_stage,$(BANK_BUILD)/views_cts.key,generate_abstract,$(BANK_CONFIG), \
+	  $(BANK_BUILD)/cts.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
+	  $(BANK_VIEWS_CTS)/jmem_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS_CTS)/jmem_bank_$(corner).lib), \
+	  $(call bank_views,$(BANK_CTS_DB),$(BANK_VIEWS_CTS),1))
+	@$(call bank_views_check,$(BANK_CTS_DB),$(BANK_VIEWS_CTS))
