@@ -91,17 +91,20 @@ foreach inst [$block getInsts] {
     }
     if {$driver eq "NULL"} continue
     set source [$driver getInst]
-    dict incr drivers [[$source getMaster] getName]
     set pin [$iterm getBBox]
     lassign [$source getLocation] x y
-    lappend distances [expr {(abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)) / double($dbu)}]
+    set distance [expr {(abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)) / double($dbu)}]
+    lappend distances $distance
+    dict lappend drivers [[$source getMaster] getName] $distance
   }
 }
 set distances [lsort -real $distances]
 puts [format "macro inputs %d, driver to pin median %.1f um, max %.1f um" [llength $distances] \
   [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
-dict for {key count} $drivers {
-  puts [format "macro input drivers %-24s %5d" $key $count]
+dict for {key values} $drivers {
+  set values [lsort -real $values]
+  puts [format "macro input drivers %-24s %5d, to pin median %.1f um, max %.1f um" $key [llength $values] \
+    [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
 }
 
 foreach corner $::env(CORNERS) {
