@@ -35,7 +35,7 @@ define bank_views_check
 	exit $$status
 endef
 
-.PHONY: bank-views bank-views-check
+.PHONY: bank-views
 bank-views: bank-place
 	$(call keyed_stage,$(BANK_BUILD)/views.key,generate_abstract,$(BANK_CONFIG), \
 	  $(BANK_BUILD)/place.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
