@@ -23,39 +23,75 @@ module jmem_seq #(
   localparam IN_FLIGHT = 4;
 
   reg [31:0] remaining;
+  reg [31:0] lowest;
+  reg [4:0]  next_slot;
+  reg [10:0] next_base;
+  reg [11:0] next_length;
+  reg        next_final;
+  reg        next_filled;
   reg        cur_valid;
   reg [4:0]  cur_slot;
   reg [10:0] cur_entry;
   reg [11:0] cur_left;
+  reg        cur_final;
   reg [2:0]  in_flight;
   reg [4:0]  rob_free;
   reg [3:0]  alloc_tag;
 
   integer s;
 
-  // next selected slot
-  wire [31:0] lowest = remaining & (~remaining + 32'd1);
-  reg  [4:0]  next_slot;
-  reg  [10:0] next_base;
-  reg  [11:0] next_length;
+  // lowest set bit, with a prefix OR instead of a carry chain
+  function [31:0] lowest_of;
+    input [31:0] bits;
+    reg   [31:0] below;
+    begin
+      below = {bits[30:0], 1'b0};
+      below = below | {below[30:0], 1'b0};
+      below = below | {below[29:0], 2'b0};
+      below = below | {below[27:0], 4'b0};
+      below = below | {below[23:0], 8'b0};
+      below = below | {below[15:0], 16'b0};
+      lowest_of = bits & ~below;
+    end
+  endfunction
+
+  // header of the slot after the current lowest, and of the first slot of a gather
+  // The headers and the slot mask are written only while the gather is idle.
+  wire [31:0] after_remaining = remaining & ~lowest;
+  wire [31:0] after_lowest = lowest_of(after_remaining);
+  wire [31:0] first_lowest = lowest_of(slot_mask);
+  reg  [4:0]  after_slot;
+  reg  [10:0] after_base;
+  reg  [11:0] after_length;
+  reg  [4:0]  first_slot;
+  reg  [10:0] first_base;
+  reg  [11:0] first_length;
 
   always @(*) begin
-    next_slot = 5'd0;
-    next_base = 11'd0;
-    next_length = 12'd0;
+    after_slot = 5'd0;
+    after_base = 11'd0;
+    after_length = 12'd0;
+    first_slot = 5'd0;
+    first_base = 11'd0;
+    first_length = 12'd0;
     for (s = 0; s < 32; s = s + 1) begin
-      next_slot = next_slot | ({5{lowest[s]}} & s[4:0]);
-      next_base = next_base | ({11{lowest[s]}} & hdr_base[s*11 +: 11]);
-      next_length = next_length | ({12{lowest[s]}} & hdr_length[s*12 +: 12]);
+      after_slot = after_slot | ({5{after_lowest[s]}} & s[4:0]);
+      after_base = after_base | ({11{after_lowest[s]}} & hdr_base[s*11 +: 11]);
+      after_length = after_length | ({12{after_lowest[s]}} & hdr_length[s*12 +: 12]);
+      first_slot = first_slot | ({5{first_lowest[s]}} & s[4:0]);
+      first_base = first_base | ({11{first_lowest[s]}} & hdr_base[s*11 +: 11]);
+      first_length = first_length | ({12{first_lowest[s]}} & hdr_length[s*12 +: 12]);
     end
   end
 
   // the first entry of a slot is read straight from its header
+  // A current slot always has at least one entry left, so only a header can be empty.
   wire        more_slots = remaining != 32'd0;
   wire [4:0]  source_slot = cur_valid ? cur_slot : next_slot;
   wire [10:0] source_entry = cur_valid ? cur_entry : next_base;
   wire [11:0] source_left = cur_valid ? cur_left : next_length;
-  wire        source_final = source_left[11:1] == 11'd0;
+  wire        source_final = cur_valid ? cur_final : next_final;
+  wire        source_filled = cur_valid | next_filled;
 
   // one entry per cycle while the issue queue and the reorder buffer have room
   // An entry released in this cycle can be reserved again in the same cycle.
@@ -63,15 +99,21 @@ module jmem_seq #(
   wire read_go = (cur_valid | more_slots) & (in_flight != IN_FLIGHT) & rob_room;
   wire walk_done = ~cur_valid & ~more_slots;
 
+  wire slot_go = read_go & ~cur_valid;
+
+  // slot walk
   always @(posedge clk) begin
     if (rst) begin
       remaining <= 32'd0;
+      lowest <= 32'd0;
       cur_valid <= 1'b0;
     end else begin
       if (gather_start) begin
         remaining <= slot_mask;
-      end else if (read_go & ~cur_valid) begin
-        remaining <= remaining & ~lowest;
+        lowest <= first_lowest;
+      end else if (slot_go) begin
+        remaining <= after_remaining;
+        lowest <= after_lowest;
       end
       if (read_go) begin
         cur_valid <= ~source_final;
@@ -80,10 +122,28 @@ module jmem_seq #(
   end
 
   always @(posedge clk) begin
+    if (gather_start) begin
+      next_slot <= first_slot;
+      next_base <= first_base;
+      next_length <= first_length;
+      next_final <= first_length[11:1] == 11'd0;
+      next_filled <= first_length != 12'd0;
+    end else if (slot_go) begin
+      next_slot <= after_slot;
+      next_base <= after_base;
+      next_length <= after_length;
+      next_final <= after_length[11:1] == 11'd0;
+      next_filled <= after_length != 12'd0;
+    end
+  end
+
+  // entries left after this one, at most one means the next is final
+  always @(posedge clk) begin
     if (read_go) begin
       cur_slot <= source_slot;
       cur_entry <= source_entry + 11'd1;
       cur_left <= source_left - 12'd1;
+      cur_final <= (source_left[11:2] == 10'd0) & ~(source_left[1] & source_left[0]);
     end
   end
 
@@ -93,8 +153,8 @@ module jmem_seq #(
       read_valid <= 1'b0;
       read_empty <= 1'b0;
     end else begin
-      read_valid <= read_go & (source_left != 12'd0);
-      read_empty <= read_go & (source_left == 12'd0);
+      read_valid <= read_go & source_filled;
+      read_empty <= read_go & ~source_filled;
     end
   end
 
