@@ -55,6 +55,10 @@ module jmem_axil (
   wire read_go = ar_seen & (ar_status | ~core_hold);
   wire [31:0] status_word = {29'd0, load_empty, core_hold, core_busy};
 
+  // a header whose list runs past the last entry is refused like a bad strobe
+  wire [12:0] hdr_end = {2'b00, w_data[10:0]} + {1'b0, w_data[27:16]};
+  wire        hdr_overrun = aw_addr[5] & (hdr_end > 13'd2048);
+
   // request capture
   always @(posedge aclk) begin
     if (axi_rst) begin
@@ -154,7 +158,7 @@ module jmem_axil (
       cmd_write <= op_write;
       cmd_addr <= op_write ? aw_addr : ar_addr;
       cmd_wdata <= w_data;
-      cmd_strb_ok <= w_strb == 4'hf;
+      cmd_strb_ok <= (w_strb == 4'hf) & ~hdr_overrun;
     end
     if (state == ACCEPT) begin
       s_axil_rdata <= status_word;

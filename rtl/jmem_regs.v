@@ -9,7 +9,7 @@ module jmem_regs (
   input  wire         cmd_strb_ok,
   output reg          resp_valid,
   output reg          resp_error,
-  output reg  [31:0]  resp_rdata,
+  output wire [31:0]  resp_rdata,
   input  wire         gather_active,
   input  wire         list_ready,
   input  wire         list_empty,
@@ -33,6 +33,14 @@ module jmem_regs (
   reg [10:0] base [0:31];
   reg [11:0] length [0:31];
   reg        start_pending;
+  reg [31:0] hdr_load;
+  reg [10:0] hdr_write_base;
+  reg [11:0] hdr_write_length;
+  reg [22:0] resp_low;
+  reg [22:0] resp_high;
+  reg        resp_upper;
+  reg        resp_hdr;
+  reg [31:0] resp_other;
 
   integer s;
 
@@ -48,11 +56,9 @@ module jmem_regs (
   wire        fire = aclk_en_q & cmd_valid;
   wire        is_hdr = cmd_addr[5];
   wire [4:0]  hdr_slot = cmd_addr[4:0];
-  wire [12:0] hdr_end = {2'b00, cmd_wdata[10:0]} + {1'b0, cmd_wdata[27:16]};
-  wire        hdr_overrun = hdr_end > 13'd2048;
   wire        write_mapped = is_hdr | (cmd_addr == CTRL) | (cmd_addr == SLOT_MASK) | (cmd_addr == BLK_TIME) | (cmd_addr == LIST_PTR);
   wire        read_mapped = write_mapped;
-  wire        write_error = ~cmd_strb_ok | busy | ~write_mapped | (is_hdr & hdr_overrun);
+  wire        write_error = ~cmd_strb_ok | busy | ~write_mapped;
   wire        write_ok = fire & cmd_write & ~write_error;
 
   assign busy = start_pending | gather_active;
@@ -66,19 +72,25 @@ module jmem_regs (
   assign gather_start = start_pending & ~list_ready & list_empty;
 
   // read data
-  reg [31:0] read_data;
+  // Header reads are split in two halves at the command and joined at the response.
+  reg [22:0] read_low;
+  reg [22:0] read_high;
+  reg [31:0] read_other;
   always @(*) begin
-    read_data = 32'd0;
-    if (is_hdr) begin
-      read_data = {4'd0, length[hdr_slot], 5'd0, base[hdr_slot]};
-    end else if (cmd_addr == SLOT_MASK) begin
-      read_data = slot_mask;
+    read_low = {length[{1'b0, hdr_slot[3:0]}], base[{1'b0, hdr_slot[3:0]}]};
+    read_high = {length[{1'b1, hdr_slot[3:0]}], base[{1'b1, hdr_slot[3:0]}]};
+    read_other = 32'd0;
+    if (cmd_addr == SLOT_MASK) begin
+      read_other = slot_mask;
     end else if (cmd_addr == BLK_TIME) begin
-      read_data = {21'd0, blk_time};
+      read_other = {21'd0, blk_time};
     end else if (cmd_addr == LIST_PTR) begin
-      read_data = {21'd0, list_ptr};
+      read_other = {21'd0, list_ptr};
     end
   end
+
+  wire [22:0] resp_header = resp_upper ? resp_high : resp_low;
+  assign resp_rdata = resp_hdr ? {4'd0, resp_header[22:11], 5'd0, resp_header[10:0]} : resp_other;
 
   // response, held for one aclk period
   always @(posedge clk) begin
@@ -93,7 +105,11 @@ module jmem_regs (
 
   always @(posedge clk) begin
     if (fire & ~cmd_write) begin
-      resp_rdata <= read_data;
+      resp_low <= read_low;
+      resp_high <= read_high;
+      resp_upper <= hdr_slot[4];
+      resp_hdr <= is_hdr;
+      resp_other <= read_other;
     end
   end
 
@@ -112,15 +128,34 @@ module jmem_regs (
     end
   end
 
+  // headers
+  // A header is written one cycle after its command, from a registered slot select, to keep
+  // the command decode off the enables of the header flops. It cannot be seen earlier,
+  // because every read or start is a later command.
+  always @(posedge clk) begin
+    hdr_write_base <= cmd_wdata[10:0];
+    hdr_write_length <= cmd_wdata[27:16];
+  end
+
   always @(posedge clk) begin
     if (rst) begin
+      hdr_load <= 32'd0;
+    end else begin
       for (s = 0; s < 32; s = s + 1) begin
+        hdr_load[s] <= write_ok & is_hdr & (hdr_slot == s[4:0]);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (s = 0; s < 32; s = s + 1) begin
+      if (rst) begin
         base[s] <= 11'd0;
         length[s] <= 12'd0;
+      end else if (hdr_load[s]) begin
+        base[s] <= hdr_write_base;
+        length[s] <= hdr_write_length;
       end
-    end else if (write_ok & is_hdr) begin
-      base[hdr_slot] <= cmd_wdata[10:0];
-      length[hdr_slot] <= cmd_wdata[27:16];
     end
   end
 
