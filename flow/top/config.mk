@@ -39,10 +39,11 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # floorplan
-# Core 1.5:1 from the partition outline (1,633.44 x 994.14 um) and a band of about
-# 300 um: two partitions and the band up, then the width at 1.5 times the height.
-# The west and centre channels take 29.76 and 39.84 um of it, and the rest is an
-# east strip of 94.08 um that only the band uses for cells.
+# Core 1.5:1 from the partition height (994.14 um) and a band of about 300 um: two
+# partitions and the band up, then the width at 1.5 times the height. Across, the
+# west and centre channels take 29.76 and 39.84 um, and what the two partitions
+# leave is an east strip that only the band uses for cells (80.64 um with a
+# partition 1,640.16 um wide).
 export DIE_AREA = 0 0 3450.72 2309.58
 export CORE_AREA = 10.08 11.34 3440.64 2298.24
 export WEST_CHANNEL = 29.76
@@ -61,9 +62,12 @@ export REMOVE_ABC_BUFFERS = 1
 # Scan flops are stitched by location once the cells have a global placement.
 # The placer times without them, which costs nothing since the shift paths are short.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/trunk.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/rescue.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export MAX_PLACE_STEP_COEF = 1.02
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export HOLD_SLACK_MARGIN = 0.05

@@ -15,7 +15,8 @@ TOP_RTL := design.json $(filter-out rtl/jmem_bank.v rtl/jmem_sram_512x64.v rtl/b
   $(call design_files,design.json))
 TOP_FLOORPLAN_HOOKS := flow/top/plan.tcl flow/top/pins.tcl flow/top/scan_flops.tcl flow/top/macros.tcl \
   flow/top/pdn.tcl flow/common/scan.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
-TOP_PLACE_HOOKS := flow/top/scan_chains.tcl flow/common/scan.tcl
+TOP_PLACE_HOOKS := flow/top/plan.tcl flow/top/scan_chains.tcl flow/top/trunk.tcl flow/top/rescue.tcl \
+  flow/common/scan.tcl
 
 .PHONY: top-synth top-floorplan top-place top-early top-picture top-clean
 
@@ -51,3 +52,9 @@ top-early: top-place
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# layout picture of the placed top, instances coloured by unit
+top-picture: top-place
+	PICTURE_DB=$(TOP_BUILD)/placed.odb PICTURE_BOXES=$(TOP_BUILD)/placed_boxes.txt \
+	  openroad -no_init -exit flow/top/picture.tcl
+	$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/placed_boxes.txt $(TOP_BUILD)/placed.png
