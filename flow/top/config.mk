@@ -6,10 +6,8 @@ export DESIGN_NAME = jmem
 export DESIGN_NICKNAME = jmem
 export PLATFORM = ihp-sg13g2
 
-# partition views
-# The partition flow writes its abstract and timing views under build/jmem_bank/views.
-# Until they exist the top plans with a provisional abstract of the planned outline.
-export BANK_VIEWS ?= $(if $(wildcard $(TOP_ROOT)/build/jmem_bank/views/jmem_bank.lef),$(TOP_ROOT)/build/jmem_bank/views,$(TOP_ROOT)/build/flow_top_scratch/abstract)
+# partition views, from make bank-views
+export BANK_VIEWS ?= $(TOP_ROOT)/build/jmem_bank/views
 
 # list memory macros
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -6,10 +6,8 @@ TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/jmem/base
 TOP_ORFS = $(call orfs_make,$(TOP_WORK),$(TOP_CONFIG))
 TOP_EARLY_DB ?= $(TOP_BUILD)/synth.v
 
-# The partition's views once its flow has written them, else the provisional abstract.
-TOP_BANK_VIEWS := $(if $(wildcard build/jmem_bank/views/jmem_bank.lef),build/jmem_bank/views,build/flow_top_scratch/abstract)
-TOP_BANK_LIBS = $(wildcard $(TOP_BANK_VIEWS)/jmem_bank_*.lib)
-TOP_BANK_LEF = $(wildcard $(TOP_BANK_VIEWS)/jmem_bank.lef)
+TOP_BANK_VIEWS := build/jmem_bank/views
+TOP_BANK_FILES := $(TOP_BANK_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_BANK_VIEWS)/jmem_bank_$(corner).lib)
 
 TOP_RTL := design.json $(filter-out rtl/jmem_bank.v rtl/jmem_sram_512x64.v rtl/bank_%,\
   $(call design_files,design.json))
@@ -21,8 +19,11 @@ TOP_PLACE_HOOKS := flow/top/plan.tcl flow/top/scan_chains.tcl flow/top/trunk.tcl
 .PHONY: top-synth top-floorplan top-place top-early top-picture top-clean
 
 top-synth:
+	@for view in $(TOP_BANK_FILES); do \
+	  [ -f $$view ] || { echo "top-synth: $$view is missing; make bank-views writes it"; exit 1; }; \
+	done
 	$(call keyed_stage,$(TOP_BUILD)/synth.key,synth,$(TOP_CONFIG), \
-	  $(TOP_RTL) constraints/jmem_func.sdc flow/top/flow.sdc $(TOP_BANK_LIBS) $(TOP_BANK_LEF), \
+	  $(TOP_RTL) constraints/jmem_func.sdc flow/top/flow.sdc $(TOP_BANK_FILES), \
 	  $(TOP_BUILD)/synth.v $(TOP_BUILD)/synth.odb, \
 	  rm -rf $(TOP_RESULTS); \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth; \
