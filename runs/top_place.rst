@@ -1,6 +1,6 @@
-=========================
+==========================
 Top placement: jmem, first
-=========================
+==========================
 
 Stage reached: global placement and repair_design (``make top-place`` and a
 scratch session on the same floorplan database), slow corner, placement
@@ -78,8 +78,8 @@ looked up one slot ahead, and the header write check moved to the AXI4-Lite
 slave with registered per-slot enables (commits ``5a5749d`` and ``c4f378f``);
 the testbench passes unchanged with the same figures. The placer takes smaller
 steps (``913d8c4``), so timing-driven global placement converges. From
-``build/jmem/place_timing.rpt`` (``flow/common/timing_report.tcl`` on the
-placed database)::
+``flow/common/timing_report.tcl`` on the placed database of ``make top-place``
+at that commit::
 
    summary slow setup_wns -0.005 setup_tns -0.005 hold_wns 0.018 hold_tns 0.000
    summary fast setup_wns 1.362 setup_tns 0.000 hold_wns 0.004 hold_tns 0.000
