@@ -11,9 +11,10 @@ southwest corner. Signal formats and the behaviour at every port are given in
 `Interface <interface.rst>`_, and the floorplan, clocking and reset design in
 the `specification <plan.rst>`_.
 
-All outline and position figures below are plan estimates until the flow's
-placed designs replace them. *Core outline and port positions: to be filled
-from the top's placed design.*
+The outline figures below come from the top's placed design
+(``make top-place``, commit 913d8c4). Position figures are plan estimates until
+the flow's placed designs replace them. *Port positions: to be filled from the
+top's placed design.*
 
 
 Ports and placement
@@ -75,10 +76,10 @@ outputs pass one 2:1 multiplexer after their skid registers, with a select
 decoded from flops. No input reaches an output combinationally. In ``shift``
 mode the scan ports are held to 40% of the 40 ns ``scan_clk`` period.
 
-The core outline is about 3,510 x 2,330 um, landscape. The band that carries
-the functional ports runs across the middle of the core, about 300 um high, so
-the west inputs and the east output lie within that height around the core's
-horizontal centre line.
+The placed die is 3450.72 x 2309.58 um and its core 3430.56 x 2286.90 um
+(1.50:1, landscape). The band that carries the functional ports runs across the
+middle of the core and is 298.62 um high, so the west inputs and the east output
+lie within that height around the core's horizontal centre line.
 
 
 Operation

@@ -324,11 +324,30 @@ Partition ports
 
 Cycle numbers are those of the read pipeline in the
 `specification <plan.rst>`_, counted from the list read. The partition's
-budgets are the project's own and are set in its constraints. The partition
-has 2.2 ns of each 8.47 ns cycle at its pins (input and output delay 6.2 ns)
-and the top the rest, until the top floorplan gives measured wire delays.
-*Measured wire delays across the partition boundary: to be filled from the
-top's placed design.*
+budgets are the project's own and are set in the partition's ``func``
+constraints (``constraints/jmem_bank_func.sdc``, commit 13c3f6f). They are
+counted from the mean clock arrival at the partition's port registers, with
+minimum delays of 0 ns.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Ports
+     - Delay
+     - Taken by the top
+   * - ``req_valid``, ``req_write``, ``req_addr``, ``req_tag``, ``req_wid``,
+       ``req_data``
+     - input
+     - 6.8 ns
+   * - ``ret_valid``, ``ret_tag``, ``ret_data``
+     - output
+     - 6.0 ns
+
+The request inputs leave the partition 1.67 ns for its input buffer, setup,
+uncertainty and the spread of its port registers around the mean arrival. The
+other ports are held to 40% of the clock period. *Measured wire delays across
+the partition boundary: to be filled from the top's placed design.*
 
 .. list-table:: Ports of ``jmem_bank``
    :header-rows: 1
