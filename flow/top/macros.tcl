@@ -37,16 +37,26 @@ foreach bank $banks quadrant $quadrants {
   place_fixed $bank $x $y $orientation
 }
 
-# list macros side by side in the band, west of the sequencer, pins facing down
-# They stand against the northwest partition, whose pins lie further east, so that the
-# band keeps one strip below them for the registers and the sequencer at their pins.
+# list macros side by side in the band, east of the northeast partition's pins, pins facing down
+# West of the centre the band carries the record, list and register buses toward the
+# crossbar, so the macros stand in its east half against the northeast partition, just
+# past that partition's pin row.
 set lists [instances_of RM_IHPSG13_1P_512x32*]
 set list_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
 set list_w [expr {[$list_master getWidth] / $::plan(dbu)}]
 set list_h [expr {[$list_master getHeight] / $::plan(dbu)}]
 set list_gap 40.32
-set x [expr {$::plan(core_x0) + 240.0}]
+set pins_east 0
+foreach pin [[[ord::get_db_block] findInst [lindex $banks 1]] getITerms] {
+  if {[[$pin getMTerm] getSigType] in {SIGNAL CLOCK}} {
+    set pins_east [expr {max($pins_east, [[$pin getBBox] xMax] / $::plan(dbu))}]
+  }
+}
+set x [expr {ceil(($pins_east + 40.0) / 0.48) * 0.48}]
 set y [expr {floor(($::plan(band_y1) - 10.0 - $list_h) / 0.42) * 0.42}]
+if {$x + 2 * $list_w + $list_gap > $::plan(core_x1) - 200.0} {
+  error "list macros from x [format %.2f $x] leave no room for the east output stage"
+}
 foreach list $lists {
   place_fixed $list $x $y R0
   set x [expr {$x + $list_w + $list_gap}]
