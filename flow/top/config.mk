@@ -37,13 +37,15 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # floorplan
-# Core 1.5:1 from the partition height (994.14 um) and a band of about 300 um: two
-# partitions and the band up, then the width at 1.5 times the height. Across, the
-# west and centre channels take 29.76 and 39.84 um, and what the two partitions
-# leave is an east strip that only the band uses for cells (80.64 um with a
-# partition 1,640.16 um wide).
-export DIE_AREA = 0 0 3450.72 2309.58
-export CORE_AREA = 10.08 11.34 3440.64 2298.24
+# Core 1.5:1 from the partition height (994.14 um) and a band of 359.10 um: about
+# 1,200 nets cross the band's centre line at placement, and Metal3 and Metal5 give
+# about 3.3 usable tracks a micron after the routing adjustment, so the band is
+# sized for them at 85%. The width is 1.5 times the height. Across, the west and
+# centre channels take 29.76 and 39.84 um, and what the two partitions leave is an
+# east strip that only the band uses for cells (171.36 um with a partition
+# 1,640.16 um wide).
+export DIE_AREA = 0 0 3541.44 2370.06
+export CORE_AREA = 10.08 11.34 3531.36 2358.72
 export WEST_CHANNEL = 29.76
 export CENTRE_CHANNEL = 39.84
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl

@@ -12,25 +12,58 @@ set trunk_y [expr {round($::plan(band_y0) * $dbu)}]
 set band_floor [expr {round(($::plan(band_y0) - 20.0) * $dbu)}]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
 
-# A port's own buffer from buffer_ports stands between the port and the net to split.
-proc beyond_port_buffer {net port_side} {
-  foreach pin [$net getITerms] {
-    set cell [$pin getInst]
-    if {[string match sg13g2_buf_* [[$cell getMaster] getName]] && [llength [$net getITerms]] == 1} {
-      set other [expr {$port_side eq "input" ? [$cell findITerm X] : [$cell findITerm A]}]
-      return [$other getNet]
+# Buffers already on such a net (the port's own, and those that timing-driven placement
+# kept) follow the old tree, so they are removed first and repair buffers the net again.
+proc buffers_on {net direction} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach pin [$current getITerms] {
+      set cell [$pin getInst]
+      if {![string match sg13g2_buf_* [[$cell getMaster] getName]] || $cell in $found} continue
+      set inward [expr {$direction eq "input" ? [$pin isInputSignal] : [$pin isOutputSignal]}]
+      if {!$inward} continue
+      lappend found $cell
+      set next [[$cell findITerm [expr {$direction eq "input" ? "X" : "A"}]] getNet]
+      if {$next ne "NULL"} {
+        lappend nets $next
+      }
     }
   }
-  return $net
+  return $found
 }
 
-set count 0
+set ports {}
 foreach port [$block getBTerms] {
   if {[$port getSigType] ne "SIGNAL" || [$port getName] eq "clk"} continue
   lassign [$port getFirstPinLocation] found x y
-  if {!$found || $y >= $trunk_y} continue
+  if {$found && $y < $trunk_y} {
+    lappend ports [$port getName]
+  }
+}
+set stale {}
+foreach name $ports {
+  set port [$block findBTerm $name]
   set direction [expr {[$port getIoType] eq "INPUT" ? "input" : "output"}]
-  set net [beyond_port_buffer [$port getNet] $direction]
+  foreach cell [buffers_on [$port getNet] $direction] {
+    lappend stale [$cell getName]
+  }
+}
+# An empty or unmatched list would strip every buffer of the design, so it is checked.
+if {[llength $stale]} {
+  set cells [get_cells $stale]
+  if {[llength $cells] != [llength $stale]} {
+    utl::error FLW 942 "trunk: [llength $stale] buffers listed, [llength $cells] found"
+  }
+  remove_buffers {*}$cells
+}
+
+set count 0
+foreach name $ports {
+  set port [$block findBTerm $name]
+  set direction [expr {[$port getIoType] eq "INPUT" ? "input" : "output"}]
+  set net [$port getNet]
   if {$direction eq "input"} {
     set moved {}
     foreach pin [$net getITerms] {
@@ -69,4 +102,4 @@ foreach port [$block getBTerms] {
   incr count
 }
 global_connect
-utl::info FLW 940 "trunk: $count test and reset nets buffered at the band's west end"
+utl::info FLW 940 "trunk: [llength $stale] buffers removed, $count test and reset nets buffered at the band's west end"
