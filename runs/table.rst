@@ -100,3 +100,13 @@ clocks. Area is the standard-cell and macro area of the level.
      - n/a
      - 908,413
      - `bank_cts <bank_cts.rst>`_
+   * - jmem
+     - placement
+     - ``make top-place``, ``8e15216`` (list macros east, band 359.10 um)
+     - +0.051
+     - 0
+     - +0.088
+     - 6,845 (global-route probe)
+     - n/a
+     - not recorded
+     - `top_place <top_place.rst>`_ runs 5 and 6

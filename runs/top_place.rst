@@ -90,3 +90,36 @@ partition timed in the functional mode. Placed instances: 27,268 in the top
 
 Not checked: clock tree, routing, the partition's clock-tree views (the top
 still reads the placed views with an ideal clock).
+
+Runs 5 and 6
+============
+
+A global-route probe on the placed database (three congestion rounds) found
+the buses to the crossbar squeezed under the list macros, which the plan puts
+west of the sequencer. The list macros moved into the band's east half, past
+the northeast partition's pins (``965badc``), and the band grew from 298.62 to
+359.10 um for the about 1,200 nets that cross its centre line (``8e15216``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Global-route overflow
+     - Worst region
+     - Slow setup WNS
+   * - plan order, band 298.62 um
+     - 54,901
+     - under the list macros
+     - -0.005 ns (run 4)
+   * - list macros east, band 298.62 um
+     - 19,766
+     - band centre
+     - +0.03 ns
+   * - list macros east, band 359.10 um
+     - 6,845
+     - band centre
+     - +0.051 ns, TNS 0, fast hold +0.088 ns
+
+Die 3541.44 x 2370.06 um, core 3521.28 x 2347.38 um (1.5001:1). The remaining
+overflow at the band's centre is not yet routable and is the next stage's
+first question.
