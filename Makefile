@@ -25,7 +25,7 @@ ci-early-bank: ci-bank-flow
 # stages run in a make of their own that sees them
 ci-early-top: ci-bank-flow
 	$(MAKE) bank-views
-	$(MAKE) top-synth
+	$(MAKE) top-synth TOP_BANK_VIEWS=build/jmem_bank/views
 	$(SIGNOFF) run signoff/jmem.toml --early $(TOP_EARLY_DB) --out $(SIGNOFF_OUT)/ci_early_top
 
 # every level from its RTL to GDS, then the command on each level and the project's own

@@ -27,6 +27,21 @@ sdc = ["constraints/jmem_func.sdc"]
 name = "shift"
 sdc = ["constraints/jmem_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["list_data[11]", "list_data[12]", "list_data[13]", "list_data[14]", "list_data[15]", "list_data[27]", "list_data[28]", "list_data[29]", "list_data[30]"]
+reason = "each half of a list word carries an 11-bit particle index; bits 15:11 and 30:27 are ignored, and bit 31 marks an absent upper entry"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte address bits are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -34,8 +49,9 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
 # supply taps on TopMetal2: north and south at a quarter and three quarters of the core's
-# width, east on the band's centre line, VDD above VSS in each pair
+# width, east on the pair of straps that straddles the band's centre line, each on the
+# strap of its rail nearest the edge
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 890.40, 2325.03], ["TopMetal2", 2651.04, 2325.03], ["TopMetal2", 890.40, 85.03], ["TopMetal2", 2651.04, 85.03], ["TopMetal2", 3521.36, 1205.03]]
-sources.VSS = [["TopMetal2", 890.40, 2285.03], ["TopMetal2", 2651.04, 2285.03], ["TopMetal2", 890.40, 45.03], ["TopMetal2", 2651.04, 45.03], ["TopMetal2", 3521.36, 1165.03]]
+sources.VDD = [["TopMetal2", 914.40, 2357.16], ["TopMetal2", 2723.04, 2357.16], ["TopMetal2", 914.40, 117.16], ["TopMetal2", 2723.04, 117.16], ["TopMetal2", 3617.36, 1237.16]]
+sources.VSS = [["TopMetal2", 914.40, 2397.16], ["TopMetal2", 2723.04, 2397.16], ["TopMetal2", 914.40, 77.16], ["TopMetal2", 2723.04, 77.16], ["TopMetal2", 3617.36, 1197.16]]

@@ -37,15 +37,16 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # floorplan
-# Core 1.5:1 from the partition height (994.14 um) and a band of 359.10 um: about
-# 1,200 nets cross the band's centre line at placement, and Metal3 and Metal5 give
-# about 3.3 usable tracks a micron after the routing adjustment, so the band is
-# sized for them at 85%. The width is 1.5 times the height. Across, the west and
-# centre channels take 29.76 and 39.84 um, and what the two partitions leave is an
-# east strip that only the band uses for cells (171.36 um with a partition
-# 1,640.16 um wide).
-export DIE_AREA = 0 0 3541.44 2370.06
-export CORE_AREA = 10.08 11.34 3531.36 2358.72
+# Core 1.5:1 from the partition height (994.14 um) and a band of 423.36 um (112 rows).
+# About 1,250 to 1,400 nets cross the band near its centre after placement. Where a
+# TopMetal1 strap crosses the band, its via stacks down to the rails take two Metal3 and
+# two Metal5 tracks at every row, which leaves about 27 horizontal tracks in 7.2 um
+# there. A band of 359.10 um overflowed at those straps in global routing, and the
+# band is sized for the crossings at about 85% of those tracks. Across, the west and
+# centre channels take 29.76 and 39.84 um, and what the two partitions leave is an east
+# strip that only the band uses for cells (267.36 um with a partition 1,640.16 um wide).
+export DIE_AREA = 0 0 3637.44 2434.32
+export CORE_AREA = 10.08 11.34 3627.36 2422.98
 export WEST_CHANNEL = 29.76
 export CENTRE_CHANNEL = 39.84
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
@@ -54,6 +55,7 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_vias.tcl
 export TOP_TM1_PITCH = 75.6
 export TOP_TM1_WIDTH = 10
 export REMOVE_ABC_BUFFERS = 1
@@ -65,6 +67,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/trunk.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/rescue.tcl
 export PLACE_DENSITY = 0.65
+
+# Two sites of padding a side in global placement spread the reorder buffer into the
+# band's empty east half. Without it the band centre reached 80 to 100% after the tree
+# and repair, and detailed routing there did not converge.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF = 1.02

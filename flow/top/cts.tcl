@@ -58,6 +58,72 @@ foreach stop $stops {
 }
 utl::info FLW 955 "cts: partition branch of $index buffers from the port"
 
+# clock nets within the fanout limit
+# Liberty allows a fanout of eight. The builder's root of the aclk tree drove up to 32
+# buffers and one of its delay buffers 20, and a list macro on a full leaf makes nine.
+# Loads past eight go behind new buffers, in groups by position, and macros stay on the
+# net they have.
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver ""
+  set macros {}
+  set movable {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend movable [list $x $y $iterm]
+    }
+  }
+  set count [expr {[llength $macros] + [llength $movable]}]
+  if {$driver eq "" || $count <= 8} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {$count <= 15} {
+    set far {}
+    foreach load $movable {
+      lassign $load x y
+      lappend far [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] [lindex $load 2]]
+    }
+    set far [lsort -real -index 0 -decreasing $far]
+    set groups [list [lrange $far 0 [expr {$count - 8}]]]
+  } else {
+    set size [expr {int(ceil([llength $movable] / double(8 - [llength $macros])))}]
+    set size [expr {max($size, int(ceil([llength $movable] / 8.0)))}]
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $movable]]
+    set groups {}
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+      lappend groups [lrange $sorted $start [expr {$start + $size - 1}]]
+    }
+  }
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $master clk_fanout_$split]
+    set branch [odb::dbNet_create $block clk_fanout_net_$split]
+    $branch setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set iterm [lindex $load end]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+global_connect
+utl::info FLW 971 "cts: $split buffers keep clock nets within a fanout of eight"
+
 # timing on the built tree
 # The partitions' registers see their pin's arrival plus their own insertion, which
 # TOP_BANK_INSERTION gives as early and late figures by corner.

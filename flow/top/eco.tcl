@@ -78,12 +78,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 970 "eco: $changed nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # rerouted nets can break the antenna rule again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -5,14 +5,39 @@ source $::env(TOP_FLOW)/plan.tcl
 # it (855 tracks each in the band). With 0.3 on every layer the placed top overflowed by
 # 3,706 there after ten rounds. Metal3 and Metal5 keep less in reserve, and Metal1 joins
 # as a third horizontal layer: with the tree, the hold buffers and the partition-edge
-# diodes in, Metal2 to TopMetal1 alone still overflowed after thirty rounds.
+# diodes in, Metal2 to TopMetal1 alone still overflowed after thirty rounds. Where a
+# TopMetal1 strap crosses the band, its via stacks down to the rails take Metal3 and Metal5
+# tracks at every row, and the strap at x = 1,892 um still overflowed by 19 with 0.1 on
+# Metal5, which carries nothing else in the band.
 set_routing_layers -signal Metal1-TopMetal1
 set_global_routing_layer_adjustment Metal1 0.5
 set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0
 set_global_routing_layer_adjustment TopMetal1 0.15
+
+# no top wiring in the partitions' edge strips
+# The abstract leaves a few microns free on Metal1 to Metal5 along two edges of each
+# partition. Global routing used them, and the die's margins, as detours round the band
+# along the north and south edges, and repair then put buffers there, out of reach of any
+# row. The top crosses a partition only on TopMetal1.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "jmem_bank"} continue
+  set box [$bank getBBox]
+  if {[$box yMin] >= round($::plan(band_y1) * $::plan(dbu))} {
+    set y0 [expr {[$box yMin] + 2 * $::plan(dbu)}]
+    set y1 [$die yMax]
+  } else {
+    set y0 [$die yMin]
+    set y1 [expr {[$box yMax] - 2 * $::plan(dbu)}]
+  }
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+  }
+}
 
 # clock nets on the default rule
 # The tree builder gives its upper nets double spacing. The router dropped it anyway on

@@ -94,7 +94,10 @@ dict for {inst offset} $tm1_offsets {
 }
 
 # list macros: Metal5 straps across their Metal4 supply pins
-define_pdn_grid -name list_macros -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -halo 2.0 -grid_over_boundary
+# The straps stay inside the macro. Extended past its edge, they met the rails' via
+# stacks under the same TopMetal1 strap, and the two TopVia1 arrays, on different grids,
+# overlapped (TV1.a and TV1.b at the macros' east edge).
+define_pdn_grid -name list_macros -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -halo 2.0
 add_pdn_stripe -grid list_macros -layer Metal5 -width 2.0 -pitch 12.0 -offset 4.0 -spacing 4.0
 add_pdn_connect -grid list_macros -layers {Metal4 Metal5}
 add_pdn_connect -grid list_macros -layers {Metal5 TopMetal1}

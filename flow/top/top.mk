@@ -3,16 +3,19 @@ TOP_BUILD := build/jmem
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/jmem/base
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/jmem/base
-TOP_ORFS = $(call orfs_make,$(TOP_WORK),$(TOP_CONFIG))
 TOP_EARLY_DB ?= $(TOP_BUILD)/synth.v
 
-TOP_BANK_VIEWS := build/jmem_bank/views
+# The top is built on the routed partition's abstract and views, since sign-off holds
+# the layout to the LEF that it names. CI synthesizes the top on the placed
+# partition's views (TOP_BANK_VIEWS=build/jmem_bank/views).
+TOP_BANK_VIEWS ?= build/jmem_bank/views_final
+TOP_ORFS = $(call orfs_make,$(TOP_WORK),$(TOP_CONFIG)) BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS))
 TOP_BANK_FILES := $(TOP_BANK_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_BANK_VIEWS)/jmem_bank_$(corner).lib)
 
 TOP_RTL := design.json $(filter-out rtl/jmem_bank.v rtl/jmem_sram_512x64.v rtl/bank_%,\
   $(call design_files,design.json))
 TOP_FLOORPLAN_HOOKS := flow/top/plan.tcl flow/top/pins.tcl flow/top/scan_flops.tcl flow/top/macros.tcl \
-  flow/top/pdn.tcl flow/common/scan.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
+  flow/top/pdn.tcl flow/top/pdn_vias.tcl flow/common/scan.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
 TOP_PLACE_HOOKS := flow/top/plan.tcl flow/top/scan_chains.tcl flow/top/trunk.tcl flow/top/rescue.tcl \
   flow/common/scan.tcl
 
@@ -20,7 +23,7 @@ TOP_PLACE_HOOKS := flow/top/plan.tcl flow/top/scan_chains.tcl flow/top/trunk.tcl
 
 top-synth:
 	@for view in $(TOP_BANK_FILES); do \
-	  [ -f $$view ] || { echo "top-synth: $$view is missing; make bank-views writes it"; exit 1; }; \
+	  [ -f $$view ] || { echo "top-synth: $$view is missing; make bank-views-final writes it"; exit 1; }; \
 	done
 	$(call keyed_stage,$(TOP_BUILD)/synth.key,synth,$(TOP_CONFIG), \
 	  $(TOP_RTL) constraints/jmem_func.sdc flow/top/flow.sdc $(TOP_BANK_FILES), \
@@ -61,11 +64,10 @@ top-picture: top-place
 	$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/placed_boxes.txt $(TOP_BUILD)/placed.png
 
 # clock tree to GDS
-# The partition's clock-tree views serve until its routed views exist. TOP_BANK_INSERTION
-# gives the partition's insertion to its registers, early and late by corner, from the
-# same partition database.
-TOP_PNR_VIEWS ?= build/jmem_bank/views_cts
-TOP_BANK_INSERTION ?= slow 1.983 2.769 fast 0.958 1.614
+# TOP_BANK_INSERTION gives the partition's insertion to its registers, early and late by
+# corner, from the routed partition on its extracted parasitics (make bank-final-clock).
+TOP_PNR_VIEWS ?= $(TOP_BANK_VIEWS)
+TOP_BANK_INSERTION ?= slow 1.906 2.583 fast 0.833 1.184
 TOP_BANK_GDS ?= build/jmem_bank/final.gds
 TOP_CPUS ?= 7-14
 TOP_PNR_FILES := $(TOP_PNR_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_PNR_VIEWS)/jmem_bank_$(corner).lib)
@@ -110,11 +112,9 @@ top-grt: top-cts
 	  cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc; \
 	  cp $(TOP_REPORTS)/congestion.rpt $(TOP_BUILD)/grt_congestion.rpt 2>/dev/null || true)
 
-# Detailed routing stops after six passes. The band centre holds its cells at 80 to
-# 100% after the tree and repair, and a full route was still at 138 violations after
-# 15 passes and nearly three hours. The capped run leaves 1,079. TOP_ROUTE_ARGS is
-# part of the stage's key.
-TOP_ROUTE_ARGS ?= DETAILED_ROUTE_END_ITERATION=6 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# TOP_ROUTE_ARGS passes settings to the detailed route, such as a last pass for a trial
+# (DETAILED_ROUTE_END_ITERATION), and is part of the stage's key.
+TOP_ROUTE_ARGS ?=
 top-route: top-grt
 	@echo "$(TOP_ROUTE_ARGS)" > $(TOP_BUILD)/route_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/route.key,route,$(TOP_CONFIG), \
@@ -126,30 +126,48 @@ top-route: top-grt
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/route.odb; \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc)
 
-# timing ECO on the routed layout: hold, then setup, at both corners on extracted
-# parasitics, new and resized cells legalized, their nets routed again
-# These stages time the partitions on their routed views.
+# timing ECO on the routed layout
+# The first session repairs hold, then setup, at both corners on the flow's SDC. Hold
+# between clk and aclk, and the shift mode's input holds, are then repaired one mode and
+# one corner a session, on the sign-off SDCs. Each session extracts the layout, legalizes
+# new and resized cells, and routes their nets again. These stages time the partitions
+# on their routed views.
 TOP_ECO_HOLD_MARGIN ?= 0.05
+TOP_ECO_HOLD_SESSIONS := func:fast shift:fast func:slow shift:slow
+TOP_ECO_ROUTE_PASSES ?= 3
 TOP_FINAL_VIEWS ?= build/jmem_bank/views_final
 TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib)
 top-eco: top-route
+	@echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_SESSIONS) $(TOP_ECO_ROUTE_PASSES)" > $(TOP_BUILD)/eco_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/eco.key,route,$(TOP_CONFIG), \
-	  $(TOP_BUILD)/route.key flow/top/eco.tcl $(TOP_FINAL_VIEW_FILES), \
+	  $(TOP_BUILD)/route.key flow/top/eco.tcl flow/top/eco_hold.tcl $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES) \
+	  $(TOP_BUILD)/eco_args.txt, \
 	  $(TOP_BUILD)/eco.odb, \
-	  mkdir -p $(TOP_BUILD)/eco; \
+	  rm -rf $(TOP_BUILD)/eco; mkdir -p $(TOP_BUILD)/eco; \
 	  $(TOP_PNR) BANK_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	    ECO_DB=$(abspath $(TOP_BUILD)/route.odb) ECO_SPEF=$(abspath $(TOP_BUILD))/eco/route \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_OUT=$(abspath $(TOP_BUILD)/eco.odb) \
-	    > $(TOP_BUILD)/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco.log; exit 1; })
-	grep -E 'FLW-0970|worst slack|RSZ-00(32|40|51)' $(TOP_BUILD)/eco.log
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
+	    ECO_OUT=$(abspath $(TOP_BUILD)/eco/eco_0.odb) \
+	    > $(TOP_BUILD)/eco/eco_0.log 2>&1 || { tail -20 $(TOP_BUILD)/eco/eco_0.log; exit 1; }; \
+	  step=0; \
+	  for session in $(TOP_ECO_HOLD_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    $(TOP_PNR) BANK_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run RUN_SCRIPT=$(abspath flow/top/eco_hold.tcl) \
+	      RUN_LOG_NAME_STEM=eco_hold_$${mode}_$$corner CORNERS=$$corner \
+	      ECO_SOURCE_DB=$(abspath $(TOP_BUILD))/eco/eco_$$step.odb ECO_DB=$(abspath $(TOP_BUILD))/eco/eco_$$((step + 1)).odb \
+	      ECO_SPEF=$(abspath $(TOP_BUILD))/eco/hold_$$step ECO_SDC=$(abspath constraints/jmem_$$mode.sdc) \
+	      ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
+	      > $(TOP_BUILD)/eco/eco_$$((step + 1)).log 2>&1 \
+	      || { tail -20 $(TOP_BUILD)/eco/eco_$$((step + 1)).log; exit 1; }; \
+	    step=$$((step + 1)); \
+	  done; \
+	  cp $(TOP_BUILD)/eco/eco_$$step.odb $(TOP_BUILD)/eco.odb)
+	grep -h -E 'FLW-097[0-6]|worst slack|RSZ-00(32|40|51)' $(TOP_BUILD)/eco/eco_*.log
 
 # the flow's final report and netlist, extraction by corner, then timing of both modes,
 # each corner in a session of its own
-# The final stage takes the routed layout as it is. The ECO's own detailed route would
-# work on every violation that the capped route leaves, so TOP_FINAL_FROM = eco waits
-# for a clean route.
 TOP_FINAL_SCRIPTS := flow/top/extract.tcl flow/top/final_timing.tcl constraints/jmem_func.sdc constraints/jmem_shift.sdc
-TOP_FINAL_FROM ?= route
+TOP_FINAL_FROM ?= eco
 top-final: top-$(TOP_FINAL_FROM)
 	$(call keyed_stage,$(TOP_BUILD)/final.key,final,$(TOP_CONFIG), \
 	  $(TOP_BUILD)/$(TOP_FINAL_FROM).key $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES), \

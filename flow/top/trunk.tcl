@@ -103,3 +103,42 @@ foreach name $ports {
 }
 global_connect
 utl::info FLW 940 "trunk: [llength $stale] buffers removed, $count test and reset nets buffered at the band's west end"
+
+# partition outputs buffered at the partition edge
+# A partition output that drives several gates gets one buffer beside its pin, so that
+# the partition drives exactly one gate and only that gate needs an antenna diode. With a
+# diode at each of the reorder buffer's gates instead, about 5,700 diodes filled the band
+# centre, and the route there ended with over a thousand violations.
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set edge_top [expr {round(($::plan(band_y1) - 3.78) * $dbu)}]
+set edge_bottom [expr {round($::plan(band_y0) * $dbu)}]
+set count 0
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "jmem_bank"} continue
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+    if {[llength [$net getBTerms]]} continue
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] < 2} continue
+    set buffer [odb::dbInst_create $block $master partition_edge_buf_$count]
+    set branch [odb::dbNet_create $block partition_edge_net_$count]
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x [expr {min(max($y, $edge_bottom), $edge_top)}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+}
+global_connect
+utl::info FLW 943 "trunk: $count partition outputs buffered at the partition edge"

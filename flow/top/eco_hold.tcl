@@ -1,0 +1,105 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE_DB)
+
+# One corner and one mode a session, as sign-off times them. With both corners loaded,
+# aclk takes the slow corner's latency up to its gate at the fast corner too, and the
+# flow's own SDC leaves hold between clk and aclk out for that reason.
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 972 "eco hold: one corner a session, not $corner"
+}
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+
+# extracted parasitics of this corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set nominal $::env(ECO_SPEF)_nominal.spef
+write_spef $nominal
+set stream [open $nominal]
+set text [read $stream]
+close $stream
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+  utl::error FLW 973 "eco hold: no C_UNIT line in $nominal"
+}
+set stream [open $::env(ECO_SPEF)_$corner.spef w]
+puts -nonewline $stream $scaled
+close $stream
+read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set hold_before [worst_slack -min]
+set setup_before [worst_slack -max]
+utl::info FLW 974 [format "eco hold: %s %s before, setup %.3f ns, hold %.3f ns" \
+  [file rootname [file tail $::env(ECO_SDC)]] $corner $setup_before $hold_before]
+
+if {$hold_before >= $::env(ECO_HOLD_MARGIN)} {
+  write_db $::env(ECO_DB)
+  utl::info FLW 975 "eco hold: nothing to repair"
+  return
+}
+
+# pins of every net before the repair
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+set masters [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# hold repair, new cells legalized around the locked rest
+global_route -start_incremental
+remove_fillers
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+  }
+}
+detailed_placement
+foreach name $locked {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# wires of the nets whose pins changed are routed again
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+utl::info FLW 976 "eco hold: $changed nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_DB)
