@@ -63,6 +63,8 @@ foreach name $locked {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
+global_route -end_incremental
+
 # wires of the nets whose pins changed are routed again
 set changed 0
 foreach net [$block getNets] {
@@ -77,7 +79,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 970 "eco: $changed nets to route again"
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # rerouted nets can break the antenna rule again

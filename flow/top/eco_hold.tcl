@@ -79,6 +79,8 @@ foreach name $locked {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
+global_route -end_incremental
+
 # wires of the nets whose pins changed are routed again
 set changed 0
 foreach net [$block getNets] {
@@ -93,7 +95,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 976 "eco hold: $changed nets to route again"
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
   repair_antennas

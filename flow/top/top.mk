@@ -167,7 +167,10 @@ top-eco: top-route
 # the flow's final report and netlist, extraction by corner, then timing of both modes,
 # each corner in a session of its own
 TOP_FINAL_SCRIPTS := flow/top/extract.tcl flow/top/final_timing.tcl constraints/jmem_func.sdc constraints/jmem_shift.sdc
-TOP_FINAL_FROM ?= eco
+# The ECO's incremental detailed route stops with DRT-1010 (a non-orthogonal wire that
+# the router reads from its own routing) on a route that still has violations, so the
+# final stage takes the routed layout until the route is clean.
+TOP_FINAL_FROM ?= route
 top-final: top-$(TOP_FINAL_FROM)
 	$(call keyed_stage,$(TOP_BUILD)/final.key,final,$(TOP_CONFIG), \
 	  $(TOP_BUILD)/$(TOP_FINAL_FROM).key $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES), \
