@@ -67,7 +67,9 @@ outside CI.
      - ``tb/jmem_bank_tb.sv`` ``+test=workload`` (fails on any credit stall)
        and ``tb/jmem_tb.sv`` ``+test=workload`` (fails if ``rec_ready`` is
        ever low). The drop checks of ``signoff/jmem_bank.toml`` and
-       ``signoff/jmem.toml`` that use them are planned, not yet run.
+       ``signoff/jmem.toml`` use them: partition 0.074% at 43.99 mW
+       (``50b9d45``), top 0.90% at 206.47 mW with each partition at its own
+       run's power (``a017e3f``).
    * - R4
      - With one fixed-point scale per field, jerk keeps 7 magnitude bits.
        Every particle below 1/254 of the largest jerk stores zero, and its
@@ -147,8 +149,9 @@ outside CI.
      - Each partition clock pin is a sink with that partition's measured
        insertion at each corner, and the top delays its own sinks to match.
        Expected total about 3.7 ns of 5.1 ns.
-     - The flat clock check over both levels after the top's clock tree
-       (planned, not yet run)
+     - ``make check-clock-tree FLAT_FROM=signoff`` on the routed levels:
+       insertion 3.719 ns slow and 1.737 ns fast, skew 0.576 and 0.327 ns
+       (``a017e3f``)
    * - R11
      - A core reset alone can swallow an AXI4-Lite access that the slave took
        just before the reset acts, so that the write is cut off halfway or
@@ -288,16 +291,20 @@ outside CI.
      - minor
      - Each rail takes at least 20% of TopMetal2 and 10% of the top's
        TopMetal1 pitch, and the metal leaving a tap is at least 10 um wide.
-     - Drop check of ``signoff/jmem.toml`` and the project's
-       electromigration script (planned)
+     - Drop of ``signoff/jmem.toml``: 0.90%, passes; ``make check-em``: the
+       straps and vias pass, 13 Metal1 rail pieces fail (worst 1.584 of the
+       limit, ``a017e3f``)
    * - M13
      - About 500 nets cross the band's centre line.
      - minor
      - With the partition pins near the centre they take about a third of the
        Metal3 and Metal5 tracks of a 300 um band. The band's height is set
        from that count.
-     - Global-route overflow of the top: 0 with a band of 359.10 um and less
-       reserve on the horizontal layers (``make top-grt``, ``runs/top_route.rst``)
+     - Global-route overflow of the top: 0 at 359.10 um only through detours
+       round the band, which the partitions' obstructions now forbid; 0 after
+       five rounds with a band of 423.36 um, set from the crossings and the
+       tracks that the TopMetal1 straps' via stacks leave (``make top-grt``,
+       ``51cfea1``, ``runs/top_route.rst``)
 
 
 Mutants out of reach

@@ -76,10 +76,11 @@ outputs pass one 2:1 multiplexer after their skid registers, with a select
 decoded from flops. No input reaches an output combinationally. In ``shift``
 mode the scan ports are held to 40% of the 40 ns ``scan_clk`` period.
 
-The placed die is 3541.44 x 2370.06 um and its core 3521.28 x 2347.38 um
-(1.50:1, landscape). The band that carries the functional ports runs across the
-middle of the core and is 359.10 um high (y 1005.48 to 1364.58 um), so the west inputs and the east output
-lie within that height around the core's horizontal centre line.
+The die is 3637.44 x 2434.32 um and its core 3617.28 x 2411.64 um (1.50:1,
+landscape). The band that carries the functional ports runs across the middle
+of the core and is 423.36 um high (y 1005.48 to 1428.84 um), so the west inputs
+and the east output lie within that height around the core's horizontal
+centre line.
 
 
 Operation
@@ -248,27 +249,27 @@ Power
 The block takes its supply on TopMetal2, where the chip's pad straps land at
 five taps per rail. VDD and VSS taps lie side by side.
 
-.. list-table:: Supply taps on TopMetal2, centre of each 20 um tap (``make top-floorplan``, 8e15216)
+.. list-table:: Supply taps on TopMetal2, centre of each 20 um tap
    :header-rows: 1
 
    * - Edge
      - VDD, um
      - VSS, um
    * - north, west
-     - (890.40, 2325.03)
-     - (890.40, 2285.03)
+     - (914.40, 2357.16)
+     - (914.40, 2397.16)
    * - north, east
-     - (2651.04, 2325.03)
-     - (2651.04, 2285.03)
+     - (2723.04, 2357.16)
+     - (2723.04, 2397.16)
    * - south, west
-     - (890.40, 85.03)
-     - (890.40, 45.03)
+     - (914.40, 117.16)
+     - (914.40, 77.16)
    * - south, east
-     - (2651.04, 85.03)
-     - (2651.04, 45.03)
+     - (2723.04, 117.16)
+     - (2723.04, 77.16)
    * - east
-     - (3521.36, 1205.03)
-     - (3521.36, 1165.03)
+     - (3617.36, 1237.16)
+     - (3617.36, 1197.16)
 
 Each tap carries about 35 mA (plan estimate). The metal leaving a tap is at
 least 10 um wide, and the chip's strap must land on at least that width.

@@ -180,3 +180,43 @@ clocks. Area is the standard-cell and macro area of the level.
      - n/a
      - not recorded
      - `top_route <top_route.rst>`_
+   * - jmem
+     - detailed route, capped at pass 6
+     - ``make top-route``, ``f2d8e81``
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,079 (router)
+     - not recorded
+     - `top_route <top_route.rst>`_
+   * - jmem
+     - sign-off of the capped route
+     - ``signoff run signoff/jmem.toml --record``, ``1e1bbfc``
+     - -3.817
+     - -452.9
+     - -0.314 (-0.504 shift slow)
+     - 0
+     - 243 (KLayout deck), 1,027 router
+     - 7,212,566 (cells 530,932, macros 6,681,634)
+     - `top_route <top_route.rst>`_, SIGNOFF FAIL
+   * - jmem
+     - global route, band 423.36 um
+     - ``make top-grt``, ``51cfea1``
+     - no violation (flow)
+     - 0 (flow)
+     - +0.051 (flow)
+     - 0
+     - n/a
+     - not recorded
+     - `top_route <top_route.rst>`_ second route
+   * - jmem
+     - sign-off, route stopped after pass 4
+     - ``signoff run signoff/jmem.toml --record``, ``a017e3f``
+     - -0.706
+     - -25.04
+     - -0.096 (-0.126 shift typ)
+     - 0
+     - 164 (KLayout deck), 893 router
+     - 7,226,013 (cells 544,378, macros 6,681,634)
+     - `top_route <top_route.rst>`_, SIGNOFF FAIL
