@@ -78,6 +78,14 @@ export MAX_PLACE_STEP_COEF = 1.02
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export HOLD_SLACK_MARGIN = 0.05
+
+# Repair of slew and load aims under the limits by these percentages. After detailed
+# routing, the nets from the write-data registers to the four partitions carried up to
+# 1.5 times the 300 fF limit and the partition outputs' long nets up to 1.12 times the
+# slew limit, where the estimates of the tree's and the global route's repair had found
+# them within it.
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

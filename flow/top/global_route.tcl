@@ -89,3 +89,13 @@ global_connect
 detailed_placement
 check_placement -verbose
 utl::info FLW 960 "global route: $diodes antenna diodes at the partition edge"
+
+# hold margin of the repair after global routing
+# The global route's estimate reads the reorder buffer's capture clock about 0.33 ns
+# later against the partition clock pins, at the fast corner, than extraction of the
+# routed top does (1.445 against 1.117 ns on one return path of the first routed top),
+# since it puts the trunk's long wires on the platform's resistance. Repair to the flow's
+# margin there put about 1,700 delay cells on return paths that hold in extraction. Only
+# misses beyond that error are repaired here, and sign-off on extracted parasitics
+# judges the rest.
+set ::env(HOLD_SLACK_MARGIN) -0.25

@@ -42,12 +42,21 @@ top-floorplan: top-synth
 	  cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb; \
 	  cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan.sdc)
 
+# The flow's optional repair after placement (do-3_6_place_repair_timing) is left out.
+# It repairs hold on ideal clocks, where the partition's view gives its outputs a clock
+# to output of -0.49 ns at the fast corner, so it put 2,165 delay cells on paths from the
+# partitions (1,458 endpoints, 2,145 of the cells in the reorder buffer) that hold
+# +0.85 ns without them once the tree is built, and they cost those paths 3.4 ns at the
+# slow corner. Setup and hold are repaired after the tree (cts.tcl). TOP_PLACE_STEPS is
+# part of the stage's key.
+TOP_PLACE_STEPS ?= do-place
 top-place: top-floorplan
+	@mkdir -p $(TOP_BUILD); echo "$(TOP_PLACE_STEPS)" > $(TOP_BUILD)/place_steps.txt
 	$(call keyed_stage,$(TOP_BUILD)/place.key,place,$(TOP_CONFIG), \
-	  $(TOP_BUILD)/floorplan.key $(TOP_PLACE_HOOKS), \
+	  $(TOP_BUILD)/floorplan.key $(TOP_PLACE_HOOKS) $(TOP_BUILD)/place_steps.txt, \
 	  $(TOP_BUILD)/placed.odb, \
-	  $(TOP_ORFS) do-place do-3_6_place_repair_timing; \
-	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb; \
+	  $(TOP_ORFS) $(TOP_PLACE_STEPS); \
+	  cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb; \
 	  cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc)
 
 # constraints and taps of the placed top
@@ -79,7 +88,7 @@ TOP_PNR = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 TOP_CTS_HOOKS := flow/top/cts_pre.tcl flow/top/cts.tcl flow/top/clock_arrival.tcl flow/top/plan.tcl \
   $(TOP_CTS_SDC) flow/top/flow.sdc constraints/jmem_func.sdc
 
-.PHONY: top-cts top-cts-report top-grt top-route top-eco top-final top-gds top-routed-picture
+.PHONY: top-cts top-cts-report top-hold top-grt top-route top-eco top-final top-gds top-routed-picture
 
 top-cts: top-place
 	@for view in $(TOP_PNR_FILES); do \
@@ -101,11 +110,39 @@ top-cts-report: top-cts
 	  CTS_DB=$(abspath $(TOP_BUILD)/cts.odb) > $(TOP_BUILD)/cts_report.rpt 2>&1
 	grep -E '^(arrival|insertion|summary)' $(TOP_BUILD)/cts_report.rpt
 
-top-grt: top-cts
+# hold on the sign-off SDCs before global routing, one mode and one corner a session
+# (hold.tcl): hold between clk and aclk, and the shift mode's input holds, which the
+# tree's repair on the flow's SDC does not see. Placement parasitics; the margin covers
+# what routing adds or takes.
+TOP_HOLD_MARGIN ?= 0.1
+TOP_HOLD_SESSIONS := func:fast shift:fast func:slow shift:slow
+top-hold: top-cts
+	@echo "$(TOP_HOLD_MARGIN) $(TOP_HOLD_SESSIONS)" > $(TOP_BUILD)/hold_args.txt
+	$(call keyed_stage,$(TOP_BUILD)/hold.key,cts,$(TOP_CONFIG), \
+	  $(TOP_BUILD)/cts.key flow/top/hold.tcl constraints/jmem_func.sdc constraints/jmem_shift.sdc \
+	  $(TOP_BUILD)/hold_args.txt, \
+	  $(TOP_BUILD)/hold.odb, \
+	  rm -rf $(TOP_BUILD)/hold; mkdir -p $(TOP_BUILD)/hold; \
+	  cp $(TOP_BUILD)/cts.odb $(TOP_BUILD)/hold/hold_0.odb; \
+	  step=0; \
+	  for session in $(TOP_HOLD_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    $(TOP_PNR) run RUN_SCRIPT=$(abspath flow/top/hold.tcl) \
+	      RUN_LOG_NAME_STEM=hold_$${mode}_$$corner CORNERS=$$corner \
+	      HOLD_SOURCE_DB=$(abspath $(TOP_BUILD))/hold/hold_$$step.odb HOLD_DB=$(abspath $(TOP_BUILD))/hold/hold_$$((step + 1)).odb \
+	      HOLD_SDC=$(abspath constraints/jmem_$$mode.sdc) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	      > $(TOP_BUILD)/hold/hold_$$((step + 1)).log 2>&1 \
+	      || { tail -20 $(TOP_BUILD)/hold/hold_$$((step + 1)).log; exit 1; }; \
+	    step=$$((step + 1)); \
+	  done; \
+	  cp $(TOP_BUILD)/hold/hold_$$step.odb $(TOP_BUILD)/hold.odb)
+	grep -h -E 'FLW-09(77|78|79)|RSZ-00(32|46|60|64)' $(TOP_BUILD)/hold/hold_*.log
+
+top-grt: top-hold
 	$(call keyed_stage,$(TOP_BUILD)/grt.key,grt,$(TOP_CONFIG), \
-	  $(TOP_BUILD)/cts.key flow/top/global_route.tcl, \
+	  $(TOP_BUILD)/hold.key flow/top/global_route.tcl, \
 	  $(TOP_BUILD)/grt.odb, \
-	  cp $(TOP_BUILD)/cts.odb $(TOP_RESULTS)/4_cts.odb; \
+	  cp $(TOP_BUILD)/hold.odb $(TOP_RESULTS)/4_cts.odb; \
 	  cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/4_cts.sdc; \
 	  $(TOP_PNR) do-5_1_grt; \
 	  cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/grt.odb; \
