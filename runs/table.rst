@@ -220,3 +220,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 164 (KLayout deck), 893 router
      - 7,226,013 (cells 544,378, macros 6,681,634)
      - `top_route <top_route.rst>`_, SIGNOFF FAIL
+   * - jmem
+     - global route, no hold repair on ideal clocks, hold stage before routing
+     - ``make top-grt``, ``a247aee``
+     - +0.490 (flow estimate)
+     - 0 (flow)
+     - -0.249 (flow estimate, repaired to -0.25)
+     - 0
+     - n/a
+     - not recorded
+     - `top_clean_route <top_clean_route.rst>`_
+   * - jmem
+     - sign-off, detailed route to 0 violations
+     - ``signoff run signoff/jmem.toml --record``, ``a247aee`` with ``TOP_ROUTE_ARGS`` empty
+     - -0.220
+     - -3.102
+     - +0.047 (all modes and corners pass)
+     - 0
+     - 1 (KLayout deck, M5.b), 0 router
+     - 7,215,335 (cells 533,700, macros 6,681,634)
+     - `top_clean_route <top_clean_route.rst>`_, SIGNOFF FAIL

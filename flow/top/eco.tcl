@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # extracted parasitics by corner
 define_process_corner -ext_model_index 0 X
@@ -25,10 +26,13 @@ report_worst_slack -min
 
 # pins of every net before the repair
 set block [ord::get_db_block]
+# A resized cell that legalization moves keeps its old wires on pins that are no longer
+# there, so the master and place of each pin's cell count too.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   return [lsort $pins]
 }

@@ -149,11 +149,9 @@ top-grt: top-hold
 	  cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc; \
 	  cp $(TOP_REPORTS)/congestion.rpt $(TOP_BUILD)/grt_congestion.rpt 2>/dev/null || true)
 
-# Detailed routing stops after pass 4 (940 violations, 41 minutes on 8 threads), and
-# the antenna repair after it is left out, so that the whole flow and sign-off fit in a
-# working day while the band's routing is still being improved. TOP_ROUTE_ARGS is part
-# of the stage's key.
-TOP_ROUTE_ARGS ?= DETAILED_ROUTE_END_ITERATION=4 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# TOP_ROUTE_ARGS passes settings to the detailed router (for example
+# DETAILED_ROUTE_END_ITERATION) and is part of the stage's key.
+TOP_ROUTE_ARGS ?=
 top-route: top-grt
 	@echo "$(TOP_ROUTE_ARGS)" > $(TOP_BUILD)/route_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/route.key,route,$(TOP_CONFIG), \
@@ -166,14 +164,15 @@ top-route: top-grt
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc)
 
 # timing ECO on the routed layout
-# The first session repairs hold, then setup, at both corners on the flow's SDC. Hold
-# between clk and aclk, and the shift mode's input holds, are then repaired one mode and
-# one corner a session, on the sign-off SDCs. Each session extracts the layout, legalizes
-# new and resized cells, and routes their nets again. These stages time the partitions
-# on their routed views.
+# The first session repairs hold, then setup, at both corners on the flow's SDC. Sessions
+# named in TOP_ECO_HOLD_SESSIONS (for example func:fast shift:fast) then repair hold one
+# mode and one corner a session, on the sign-off SDCs. Each session extracts the layout,
+# legalizes new and resized cells, and routes their nets again. These stages time the
+# partitions on their routed views. Hold between clk and aclk and the shift inputs are
+# repaired before global routing (top-hold), so no such session is named by default.
 TOP_ECO_HOLD_MARGIN ?= 0.05
-TOP_ECO_HOLD_SESSIONS := func:fast shift:fast func:slow shift:slow
-TOP_ECO_ROUTE_PASSES ?= 3
+TOP_ECO_HOLD_SESSIONS ?=
+TOP_ECO_ROUTE_PASSES ?= 8
 TOP_FINAL_VIEWS ?= build/jmem_bank/views_final
 TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib)
 top-eco: top-route
@@ -207,8 +206,8 @@ top-eco: top-route
 # each corner in a session of its own
 TOP_FINAL_SCRIPTS := flow/top/extract.tcl flow/top/final_timing.tcl constraints/jmem_func.sdc constraints/jmem_shift.sdc
 # The ECO's incremental detailed route stops with DRT-1010 (a non-orthogonal wire that
-# the router reads from its own routing) on a route that still has violations, so the
-# final stage takes the routed layout until the route is clean.
+# the router reads from its own routing, at port and macro pins), so the final stage
+# takes the routed layout.
 TOP_FINAL_FROM ?= route
 top-final: top-$(TOP_FINAL_FROM)
 	$(call keyed_stage,$(TOP_BUILD)/final.key,final,$(TOP_CONFIG), \
