@@ -233,6 +233,47 @@ utl::info FLW 957 [format "cts: %d delay cells for the %s, slow corner partition
   [expr {[llength $::delay_cells] - $first}] [expr {$late < 0 ? "partitions" : "top"}] $late $remaining]
 set balance [clock_balance]
 
+# registers on branch clock nets
+# The tree builder leaves a few registers on nets that also drive the next level's clock
+# buffers. On the routed top of 5c377bb one of them stood about 700 um from its net's
+# driver, and its clock pin read 192 ps of slew at the typical corner against the limit
+# of 150 ps. Each such register gets a buffer of its own beside it.
+set registers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set branches 0
+  set sinks [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      incr branches
+    } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      dict set sinks [string map {\\ {}} [$inst getName]] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  if {!$branches || ![dict size $sinks]} continue
+  # Names compare without escapes: the database writes u_regs/blk_time\[3\], timing
+  # u_regs/blk_time[3].
+  set found 0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set cell [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+    if {[get_property $pin direction] ne "input" || ![dict exists $sinks $cell]} continue
+    lappend registers [list $pin [dict get $sinks $cell]]
+    incr found
+  }
+  if {$found != [dict size $sinks]} {
+    utl::error FLW 980 "cts: $found of [dict size $sinks] registers on [$net getName] found by timing name"
+  }
+}
+foreach register $registers {
+  lassign $register pin location
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+    -buffer_name clkbuf_register_ -net_name clknet_register_
+}
+utl::info FLW 981 "cts: [llength $registers] registers on branch clock nets get a buffer of their own"
+
 # tree and new cells placed, supplies joined
 detailed_placement
 global_connect

@@ -99,3 +99,9 @@ utl::info FLW 960 "global route: $diodes antenna diodes at the partition edge"
 # misses beyond that error are repaired here, and sign-off on extracted parasitics
 # judges the rest.
 set ::env(HOLD_SLACK_MARGIN) -0.25
+
+# setup margin of the repair after global routing
+# Extraction of the routed top of 5c377bb read the aclk to clk register-write decode
+# (u_axil/cmd_addr to u_regs/slot_mask) 0.7 ns worse than the global route's estimate
+# had (func slow -0.220 ns at sign-off). The repair here works to that margin.
+set ::env(SETUP_SLACK_MARGIN) 0.7
