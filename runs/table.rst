@@ -240,3 +240,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 1 (KLayout deck, M5.b), 0 router
      - 7,215,335 (cells 533,700, macros 6,681,634)
      - `top_clean_route <top_clean_route.rst>`_, SIGNOFF FAIL
+   * - jmem
+     - global route, branch-clock registers buffered, setup margin 0.7 ns
+     - ``make top-grt``, ``9e8679a``
+     - +0.617 (flow estimate, repaired toward +0.7)
+     - 0 (flow)
+     - -0.246 (flow estimate, repaired to -0.25)
+     - 0
+     - n/a
+     - not recorded
+     - `top_clean_route <top_clean_route.rst>`_
+   * - jmem
+     - sign-off, detailed route to 0 violations
+     - ``signoff run signoff/jmem.toml --record``, ``9e8679a``
+     - -0.086
+     - -0.086
+     - +0.044 (all modes and corners pass)
+     - 0
+     - 1 (KLayout deck, M5.b), 0 router
+     - 7,215,543 (cells 533,909, macros 6,681,634)
+     - `top_clean_route <top_clean_route.rst>`_, SIGNOFF FAIL only on the two clock-slew rows of the pending list, which no longer failed; setup and M5.b open

@@ -202,3 +202,94 @@ minimum area), and that run was stopped. Neither trial is kept in
 ``flow/top/eco.tcl``, which keeps the platform's wire RC (repair needs it for
 buffering) and reroutes the nets of moved or resized cells. The ECO is not used for the final
 layout (``TOP_FINAL_FROM = route``).
+
+Branch-clock registers and the setup margin
+===========================================
+
+Two changes on ``9e8679a``, both from the sign-off of the clean route:
+
+- ``flow/top/cts.tcl`` gives every register that the tree left on a net that
+  also drives the next level's clock buffers a ``sg13g2_buf_4`` of its own
+  beside it (three registers, FLW-0981). One of them, ``u_regs/blk_time[3]``,
+  stood about 700 um from its net's driver and read 192.07 ps of clock slew at
+  the typical corner.
+- ``flow/top/global_route.tcl`` sets ``SETUP_SLACK_MARGIN`` to 0.7 ns for the
+  repair after global routing, the amount by which extraction read the
+  register-write decode worse than the estimate.
+
+``make top-gds`` rebuilt both levels from a clean ``build/`` on 2026-12-24
+(partition: route 575 s, ECO 825 s; top: place 177 s, tree 82 s, hold 32 s,
+global route 91 s, detailed route 3,128 s, final 121 s). Global routing ended
+without overflow, and its repair stopped at +0.617 ns on the estimate with 11
+endpoints short of the 0.7 ns margin. The detailed router reached 0 violations,
+and both antenna rounds routed clean.
+
+``signoff run signoff/jmem_bank.toml`` on the rebuilt partition: SIGNOFF
+PASS with the same figures as ``50b9d45`` (setup +0.028651 ns, hold +0.051173
+ns, 43.987 mW).
+
+``signoff run signoff/jmem.toml -j 14 --record`` on the top (DRC 2,637 s of
+the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Clean route (``a247aee``)
+     - ``9e8679a``
+   * - func slow setup
+     - -0.220 ns, TNS -3.102 (17 endpoints)
+     - -0.086 ns, TNS -0.086 (1 endpoint)
+   * - hold, worst (fast corner)
+     - +0.047 ns
+     - +0.044 ns
+   * - clock slew, worst
+     - 192.07 ps (2 pins over 150 ps)
+     - 77.83 ps (passes)
+   * - clock latency, skew, port skew
+     - 3.495, 0.486, 0.288 ns
+     - 3.489, 0.497, 0.298 ns
+   * - router violations, DRC, LVS, antenna
+     - 0, 1 (M5.b), clean, 0
+     - 0, 1 (the same M5.b marker), clean, 0
+   * - IR drop
+     - 0.87% (10.44 mV at 206.06 mW)
+     - 0.88% (10.56 mV at 206.12 mW)
+   * - placed cells, cell area
+     - 35,489, 533,700 um2
+     - 35,514, 533,909 um2
+
+The verdict was SIGNOFF FAIL only because the two clock-slew rows of
+``signoff/pending`` no longer failed; they are removed. The aclk to clk
+decode now meets. The one setup miss is a sequencer path::
+
+   Startpoint: u_seq/lowest[2]$_SDFFE_PP0P_ (clk)
+   Endpoint: u_seq/next_base[2]$_DFFE_PP_ (clk)
+      3.426   clock network delay (propagated), launch
+      1.034   u_seq/_3336_/Y (sg13g2_nor2_1)
+      0.690   u_seq/place13107/X (sg13g2_buf_1)
+     11.260   data arrival time
+      3.038   clock network delay (propagated), capture
+      0.245   clock reconvergence pessimism
+     -0.086   slack (VIOLATED)
+
+On ``build/jmem/grt.odb`` with the global route's parasitics
+(``estimate_parasitics -global_routing``, ``constraints/jmem_func.sdc``, slow
+corner), the same endpoint read +0.90 ns, on a path from
+``u_seq/remaining[3]`` with the capture clock at 3.84 ns against 3.04 ns
+after extraction. The estimate was thus 0.99 ns optimistic on this endpoint,
+more than the 0.7 ns margin.
+
+Own checks (``make -k own-checks FLAT_FROM=signoff``): flat timing func slow
+-0.251 ns (TNS -1.949, five sequencer endpoints), hold +0.153 and +0.013 ns;
+clock tree insertion 3.781 and 1.768 ns, skew 0.603 and 0.355 ns (passes);
+scan 10 chains at the top and 2 in the partition pass; four-state checks pass;
+EM fails on the same Metal1 rail pieces (VDD worst 1.344, VSS 1.212); the
+floorplan check fails on the east strip alone.
+
+The EM failures were traced in the sign-off run's ``ir/VDD.current.csv``:
+0.331 mA flows along the band's top VDD rail (y 1421.28) from the via stack
+under the band's TopMetal1 strap at x 39.84 to the stack under the northwest
+partition grid's strap at x 26.16, which reaches 8 um past the partition's
+edge; the two stacks stand 3.96 um apart. ``flow/top/pdn.tcl`` gives five such
+pairs (VDD at y 1421.28, 1224.72 and 1013.04, VSS at 1425.06 and 1009.26).
