@@ -293,3 +293,26 @@ under the band's TopMetal1 strap at x 39.84 to the stack under the northwest
 partition grid's strap at x 26.16, which reaches 8 um past the partition's
 edge; the two stacks stand 3.96 um apart. ``flow/top/pdn.tcl`` gives five such
 pairs (VDD at y 1421.28, 1224.72 and 1013.04, VSS at 1425.06 and 1009.26).
+
+A setup margin of 1.1 ns
+========================
+
+A trial on ``9e8679a`` with ``SETUP_SLACK_MARGIN`` at 1.1 ns after global
+routing (in a separate worktree, ``make top-gds`` from the tree stage on):
+the repair found 83 endpoints under the margin, resized 53 cells, inserted 14
+buffers and stopped at +0.708 ns on the estimate with 32 endpoints short
+(RSZ-0062), the sequencer's ``u_seq/next_base[4]`` the worst for most of its
+iterations. After routing (0 violations, 3,373 s), the flow's final timing
+read func slow -0.128 ns (TNS -0.255, three endpoints, ``u_rob/head[3]`` to
+``u_seq/lowest[24]`` and ``u_seq/remaining[25]``), no better than with 0.7 ns.
+The repair's moves are spent on these paths at the estimate.
+
+On the ``9e8679a`` route with the sign-off SDC and the slow SPEF, the 148
+registers ``u_seq/lowest*``, ``u_seq/remaining*`` and ``u_seq/next_base*``
+both launch and capture the worst paths: ``lowest`` to ``next_base`` at
+-0.09 ns, and ``u_rob/head[3]`` through the reorder buffer's head decode and
+about 1,000 um of wire to ``lowest`` and ``remaining`` at 0.00 ns, with ten
+more endpoints under +0.15 ns. A clock skew on the group cannot help, since
+the same registers launch the paths. Closing them needs the sequencer's
+next-base search shortened in the RTL or its cells kept beside the reorder
+buffer's head; neither is in this run.

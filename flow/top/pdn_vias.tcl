@@ -42,3 +42,98 @@ foreach box [lsort -unique $removed] {
   odb::dbSBox_destroy $box
 }
 utl::info FLW 977 "pdn: [llength [lsort -unique $removed]] rail TopVia1 arrays under list macro straps removed"
+
+# rail via pads just beside list macro straps
+# A rail's via stack whose Metal5 pad ends just short of a list-macro grid strap of the
+# same net leaves a gap under the 0.21 um Metal5 spacing (M5.b), and the pad, whose
+# TopVia1 array went above, does not reach the strap: on the route of 9e8679a the VSS
+# pad at x 3106.26 to 3111.47 stood 0.05 um below the strap at y 1266.66. Such a gap is
+# filled with Metal5, so pad and strap are one shape.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set metal5 [$tech findLayer Metal5]
+set bridges 0
+foreach name {VDD VSS} {
+  set pads {}
+  set straps {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
+      if {[$box yMax] - [$box yMin] < $dbu} {
+        lappend pads [list $swire $box]
+      } elseif {[$box xMax] - [$box xMin] > 100 * $dbu} {
+        lappend straps $box
+      }
+    }
+  }
+  foreach pad $pads {
+    lassign $pad swire box
+    foreach strap $straps {
+      if {[$box xMin] < [$strap xMin] || [$box xMax] > [$strap xMax]} continue
+      set below [expr {[$strap yMin] - [$box yMax]}]
+      set above [expr {[$box yMin] - [$strap yMax]}]
+      if {$below > 0 && $below < round(0.21 * $dbu)} {
+        odb::dbSBox_create $swire $metal5 [$box xMin] [$box yMax] [$box xMax] [$strap yMin] STRIPE
+      } elseif {$above > 0 && $above < round(0.21 * $dbu)} {
+        odb::dbSBox_create $swire $metal5 [$box xMin] [$strap yMax] [$box xMax] [$box yMin] STRIPE
+      } else {
+        continue
+      }
+      utl::info FLW 984 [format "pdn: %s Metal5 gap of %.3f um filled at x %.2f to %.2f, y %.2f" $name \
+        [expr {max($below, $above) / double($dbu)}] [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      incr bridges
+    }
+  }
+}
+utl::info FLW 985 "pdn: $bridges Metal5 gaps between rail pads and macro straps filled"
+
+# rails joined to two straps a few um apart
+# Where a partition grid's TopMetal1 strap reaches past the partition's edge beside a
+# strap of another grid, both stack vias down to the same Metal1 rail 4 to 11 um apart.
+# The rail between the stacks then carries the current that flows from one grid to the
+# other: on the routed top of 9e8679a, 0.33 mA in 0.44 um of VDD rail at (35.88, 1421.28),
+# 1.34 times 70% of the Metal1 limit at 1.25 times the load. Of two stacks on one rail
+# closer than 20 um, the eastern one goes, Metal5 pad and TopVia1 array with it; the rail
+# keeps the other and its stacks at the straps' pitch.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set stacks 0
+foreach name {VDD VSS} {
+  set rails [dict create]
+  set shapes {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      lappend shapes $box
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      if {[[[$box getBlockVia] getViaParams] getCutLayer] ne [$tech findLayer Via1]} continue
+      dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set doomed {}
+  dict for {y spans} $rails {
+    set spans [lsort -integer -index 0 $spans]
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+      lassign [lindex $spans [expr {$i - 1}]] w0 w1
+      lassign [lindex $spans $i] x0 x1
+      if {$x0 - $w1 >= 20 * $dbu} continue
+      lappend doomed [list [expr {$x0 - round(0.3 * $dbu)}] [expr {$y - round(0.7 * $dbu)}] \
+        [expr {$x1 + round(0.3 * $dbu)}] [expr {$y + round(0.7 * $dbu)}]]
+      utl::info FLW 982 [format "pdn: %s rail at y %.2f: stack at x %.2f to %.2f removed, %.2f um east of the one at x %.2f to %.2f" \
+        $name [expr {$y / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+        [expr {($x0 - $w1) / double($dbu)}] [expr {$w0 / double($dbu)}] [expr {$w1 / double($dbu)}]]
+      incr stacks
+    }
+  }
+  foreach box $shapes {
+    if {![$box isVia] && [[$box getTechLayer] getName] ne "Metal5"} continue
+    foreach area $doomed {
+      lassign $area a0 b0 a1 b1
+      if {[$box xMin] >= $a0 && [$box xMax] <= $a1 && [$box yMin] >= $b0 && [$box yMax] <= $b1} {
+        odb::dbSBox_destroy $box
+        break
+      }
+    }
+  }
+}
+utl::info FLW 983 "pdn: $stacks rail via stacks removed beside another grid's stack"
