@@ -105,6 +105,5 @@ set ::env(HOLD_SLACK_MARGIN) -0.25
 # estimate here: on the routed top of 5c377bb the aclk to clk register-write decode
 # (u_axil/cmd_addr to u_regs/slot_mask) by 0.7 ns, and on the route of 9e8679a the
 # sequencer's u_seq/next_base[2] read +0.90 ns on the estimate and -0.086 ns at sign-off.
-# The repair here works to a margin that covers the larger of the two. It stops near
-# +0.71 ns on the estimate, with the sequencer's paths the ones it cannot shorten.
+# The repair here works to a margin that covers the larger of the two.
 set ::env(SETUP_SLACK_MARGIN) 1.1
