@@ -260,3 +260,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 1 (KLayout deck, M5.b), 0 router
      - 7,215,543 (cells 533,909, macros 6,681,634)
      - `top_clean_route <top_clean_route.rst>`_, SIGNOFF FAIL only on the two clock-slew rows of the pending list, which no longer failed; setup and M5.b open
+   * - jmem
+     - detailed route, setup margin 1.1 ns (trial)
+     - ``make top-gds``, ``9e8679a`` with ``SETUP_SLACK_MARGIN`` 1.1
+     - -0.128 (flow's final timing)
+     - -0.255 (flow)
+     - +0.038 (flow)
+     - 0
+     - 0 router
+     - not recorded
+     - `top_clean_route <top_clean_route.rst>`_, not signed off
+   * - jmem
+     - sign-off, grid via stacks and Metal5 gap mended, setup margin 1.1 ns
+     - ``signoff run signoff/jmem.toml --record``, ``d89a275``
+     - -0.016
+     - -0.030
+     - +0.050 (all modes and corners pass)
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 7,215,753 (cells 534,119, macros 6,681,634)
+     - `top_clean_route <top_clean_route.rst>`_, SIGNOFF FAIL only on the M5.b row of the pending list, which no longer failed; setup open

@@ -316,3 +316,66 @@ more endpoints under +0.15 ns. A clock skew on the group cannot help, since
 the same registers launch the paths. Closing them needs the sequencer's
 next-base search shortened in the RTL or its cells kept beside the reorder
 buffer's head; neither is in this run.
+
+Rail via stacks, the Metal5 gap, and the route of d89a275
+=========================================================
+
+Two grid changes in ``flow/top/pdn_vias.tcl``, from the runs above:
+
+- Of two rail via stacks on one Metal1 rail closer than 20 um, the eastern one
+  goes with its Metal5 pad and TopVia1 array (FLW-0982, five stacks: VDD at
+  y 1421.28, 1224.72 and 1013.04, VSS at 1425.06 and 1009.26).
+- The KLayout deck's M5.b marker was a 0.05 um gap between a VSS rail stack's
+  Metal5 pad (x 3106.255 to 3111.465, y 1265.99 to 1266.61) and the list-macro
+  grid's VSS strap above it (from y 1266.66); the pad's TopVia1 array had gone
+  in the earlier block, so that stack did not reach TopMetal1 either. The gap
+  is filled with Metal5 (FLW-0984, one gap).
+
+With the setup margin at 1.1 ns, ``make top-gds`` from the floorplan on
+(place 238 s, tree 107 s, hold 39 s, global route 121 s, detailed route
+3,764 s, final 158 s): no overflow; the repair after global routing stopped
+at +0.718 ns on the estimate with 31 endpoints short; the router ended at 0
+violations. The flow's final timing read func slow -0.016 ns (TNS -0.030).
+
+``signoff run signoff/jmem.toml -j 14 --record`` (DRC 2,629 s of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``9e8679a``
+     - ``d89a275``
+   * - func slow setup
+     - -0.086 ns, TNS -0.086 (1 endpoint)
+     - -0.016 ns, TNS -0.030 (2 endpoints)
+   * - hold, worst (fast corner)
+     - +0.044 ns
+     - +0.050 ns
+   * - clock slew, latency, skew, port skew
+     - 77.83 ps, 3.489, 0.497, 0.298 ns
+     - 77.82 ps, 3.523, 0.507, 0.300 ns
+   * - router violations, DRC, LVS, antenna
+     - 0, 1 (M5.b), clean, 0
+     - 0, 0, clean, 0
+   * - grid, IR drop
+     - pass, 0.88% (10.56 mV at 206.12 mW)
+     - pass, 0.89% (10.73 mV at 206.06 mW)
+   * - placed cells, cell area
+     - 35,514, 533,909 um2
+     - 35,517, 534,119 um2
+
+The verdict was SIGNOFF FAIL only because the M5.b row of ``signoff/pending``
+no longer failed; it is removed, and the one open item is setup: two
+endpoints from ``u_rob/head[3]``, to ``u_seq/lowest[24]`` (-0.016 ns) and
+``u_seq/remaining[25]`` (-0.014 ns).
+
+Own checks (``make -k own-checks FLAT_FROM=signoff``): flat timing func slow
+-0.221 ns (TNS -1.533, the same ``u_rob/head[3]`` paths), hold +0.144 and
++0.014 ns; clock tree insertion 3.745 and 1.753 ns, skew 0.542 and 0.329 ns
+(passes); scan and four-state checks pass; the floorplan check fails on the
+east strip alone. EM: VDD passes on every layer (Metal1 worst 0.579 of 70% of
+the limit, at (42.00, 1013.04)); VSS fails on 18 Metal1 rail pieces, worst
+1.120 (0.345 mA on 0.44 um at (21.15, 1009.26)). That rail, the band's bottom
+VSS rail, joins the stack under the west channel's VSS strap (x 13.04 to
+23.04) and a band strap's stack about 55 um east, beyond the 20 um of the
+rule, and carries the current between the two grids there.
