@@ -93,9 +93,12 @@ utl::info FLW 985 "pdn: $bridges Metal5 gaps between rail pads and macro straps 
 # strap of another grid, both stack vias down to the same Metal1 rail 4 to 11 um apart.
 # The rail between the stacks then carries the current that flows from one grid to the
 # other: on the routed top of 9e8679a, 0.33 mA in 0.44 um of VDD rail at (35.88, 1421.28),
-# 1.34 times 70% of the Metal1 limit at 1.25 times the load. Of two stacks on one rail
-# closer than 20 um, the eastern one goes, Metal5 pad and TopVia1 array with it; the rail
-# keeps the other and its stacks at the straps' pitch.
+# 1.34 times 70% of the Metal1 limit at 1.25 times the load, and on that of d89a275, with
+# the pairs under 20 um gone, 0.345 mA in the band's VSS rail at (21.15, 1009.26) between
+# stacks 54.9 um apart (1.12 times the limit). Of two stacks on one rail closer than
+# 60 um, the eastern one goes, Metal5 pad and TopVia1 array with it; stacks under one
+# grid's straps stand 65.6 um apart (a 75.6 um pitch of 10 um straps), so the rail keeps
+# those.
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set stacks 0
@@ -113,10 +116,13 @@ foreach name {VDD VSS} {
   set doomed {}
   dict for {y spans} $rails {
     set spans [lsort -integer -index 0 $spans]
-    for {set i 1} {$i < [llength $spans]} {incr i} {
-      lassign [lindex $spans [expr {$i - 1}]] w0 w1
-      lassign [lindex $spans $i] x0 x1
-      if {$x0 - $w1 >= 20 * $dbu} continue
+    lassign [lindex $spans 0] w0 w1
+    foreach span [lrange $spans 1 end] {
+      lassign $span x0 x1
+      if {$x0 - $w1 >= 60 * $dbu} {
+        lassign $span w0 w1
+        continue
+      }
       lappend doomed [list [expr {$x0 - round(0.3 * $dbu)}] [expr {$y - round(0.7 * $dbu)}] \
         [expr {$x1 + round(0.3 * $dbu)}] [expr {$y + round(0.7 * $dbu)}]]
       utl::info FLW 982 [format "pdn: %s rail at y %.2f: stack at x %.2f to %.2f removed, %.2f um east of the one at x %.2f to %.2f" \
