@@ -130,6 +130,7 @@ utl::info FLW 971 "cts: $split buffers keep clock nets within a fanout of eight"
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/set_rc.tcl
 set_propagated_clock [all_clocks]
 
 proc mean_arrivals {pins corner} {

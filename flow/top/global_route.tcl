@@ -90,20 +90,15 @@ detailed_placement
 check_placement -verbose
 utl::info FLW 960 "global route: $diodes antenna diodes at the partition edge"
 
-# hold margin of the repair after global routing
-# The global route's estimate reads the reorder buffer's capture clock about 0.33 ns
-# later against the partition clock pins, at the fast corner, than extraction of the
-# routed top does (1.445 against 1.117 ns on one return path of the first routed top),
-# since it puts the trunk's long wires on the platform's resistance. Repair to the flow's
-# margin there put about 1,700 delay cells on return paths that hold in extraction. Only
-# misses beyond that error are repaired here, and sign-off on extracted parasitics
-# judges the rest.
-set ::env(HOLD_SLACK_MARGIN) -0.25
-
-# setup margin of the repair after global routing
-# Extraction reads data paths with long wires up to 1.0 ns worse than the global route's
-# estimate here: on the routed top of 5c377bb the aclk to clk register-write decode
-# (u_axil/cmd_addr to u_regs/slot_mask) by 0.7 ns, and on the route of 9e8679a the
-# sequencer's u_seq/next_base[2] read +0.90 ns on the estimate and -0.086 ns at sign-off.
-# The repair here works to a margin that covers the larger of the two.
-set ::env(SETUP_SLACK_MARGIN) 1.1
+# margins of the repair after global routing
+# With the kit's platform wire RC, the estimate here read the routed top's long paths up
+# to 1.26 ns better than extraction (u_seq/lowest[24]: +1.24 ns on a global route of the
+# placed top of d89a275, -0.016 ns at its sign-off), and the reorder buffer's return
+# paths at the fast corner up to 0.23 ns worse in hold, so earlier runs repaired setup
+# to a margin of 1.1 ns and hold only below -0.25 ns. On the wire RC fitted to that
+# route's extraction (set_rc.tcl) the same global route reads u_seq/lowest[24] at
+# -0.356 ns and the worst hold at the fast corner at +0.048 ns (sign-off: +0.050 ns).
+# Setup is repaired to the margin that TOP_GRT_SETUP_MARGIN gives, hold to zero.
+source $::env(TOP_FLOW)/set_rc.tcl
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_GRT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) 0.0

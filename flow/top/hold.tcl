@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLD_SOURCE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/set_rc.tcl
 
 # Hold after the tree on a sign-off SDC, one mode and one corner a session, as sign-off
 # times them. With both corners loaded, aclk takes the slow corner's latency up to its

@@ -85,8 +85,9 @@ TOP_PNR = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=8 \
   BANK_VIEWS=$(abspath $(TOP_PNR_VIEWS)) TOP_CTS_SDC=$(abspath $(TOP_CTS_SDC)) \
   TOP_BANK_INSERTION="$(TOP_BANK_INSERTION)"
+TOP_RC := flow/top/set_rc.tcl flow/top/rc.tcl
 TOP_CTS_HOOKS := flow/top/cts_pre.tcl flow/top/cts.tcl flow/top/clock_arrival.tcl flow/top/plan.tcl \
-  $(TOP_CTS_SDC) flow/top/flow.sdc constraints/jmem_func.sdc
+  $(TOP_CTS_SDC) flow/top/flow.sdc constraints/jmem_func.sdc $(TOP_RC)
 
 .PHONY: top-cts top-cts-report top-hold top-grt top-route top-eco top-final top-gds top-routed-picture
 
@@ -120,7 +121,7 @@ top-hold: top-cts
 	@echo "$(TOP_HOLD_MARGIN) $(TOP_HOLD_SESSIONS)" > $(TOP_BUILD)/hold_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/hold.key,cts,$(TOP_CONFIG), \
 	  $(TOP_BUILD)/cts.key flow/top/hold.tcl constraints/jmem_func.sdc constraints/jmem_shift.sdc \
-	  $(TOP_BUILD)/hold_args.txt, \
+	  $(TOP_BUILD)/hold_args.txt $(TOP_RC), \
 	  $(TOP_BUILD)/hold.odb, \
 	  rm -rf $(TOP_BUILD)/hold; mkdir -p $(TOP_BUILD)/hold; \
 	  cp $(TOP_BUILD)/cts.odb $(TOP_BUILD)/hold/hold_0.odb; \
@@ -138,16 +139,33 @@ top-hold: top-cts
 	  cp $(TOP_BUILD)/hold/hold_$$step.odb $(TOP_BUILD)/hold.odb)
 	grep -h -E 'FLW-09(77|78|79)|RSZ-00(32|46|60|64)' $(TOP_BUILD)/hold/hold_*.log
 
+# TOP_GRT_SETUP_MARGIN is the setup margin of the repair after global routing
+# (global_route.tcl) and part of the stage's key. On the fitted wire RC, a margin of
+# 0.2 ns left the repair at +0.037 ns on its estimate and the routed top at +0.123 ns
+# (func slow, the flow's final timing); 0.5 ns left +0.311 and +0.506 ns.
+TOP_GRT_SETUP_MARGIN ?= 0.5
 top-grt: top-hold
+	@echo "$(TOP_GRT_SETUP_MARGIN)" > $(TOP_BUILD)/grt_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/grt.key,grt,$(TOP_CONFIG), \
-	  $(TOP_BUILD)/hold.key flow/top/global_route.tcl, \
+	  $(TOP_BUILD)/hold.key flow/top/global_route.tcl $(TOP_RC) $(TOP_BUILD)/grt_args.txt, \
 	  $(TOP_BUILD)/grt.odb, \
 	  cp $(TOP_BUILD)/hold.odb $(TOP_RESULTS)/4_cts.odb; \
 	  cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/4_cts.sdc; \
-	  $(TOP_PNR) do-5_1_grt; \
+	  $(TOP_PNR) TOP_GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) do-5_1_grt; \
 	  cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/grt.odb; \
 	  cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc; \
 	  cp $(TOP_REPORTS)/congestion.rpt $(TOP_BUILD)/grt_congestion.rpt 2>/dev/null || true)
+
+# wire RC of the estimates after the tree (set_rc.tcl), fitted to the sign-off
+# extraction of a routed top: writes flow/top/rc.tcl, which is committed. It is run by
+# hand on a routed top and its sign-off run, not as part of the build.
+RC_FIT_DB ?= $(TOP_BUILD)/final.odb
+RC_FIT_SPEF ?= $(SIGNOFF_OUT)/jmem/parasitics/typ_1p20V_25C.spef
+.PHONY: top-rc-fit
+top-rc-fit:
+	RC_DB=$(RC_FIT_DB) RC_LENGTHS=$(TOP_BUILD)/rc_lengths.txt openroad -no_init -exit flow/top/rc_lengths.tcl \
+	  > $(TOP_BUILD)/rc_lengths.log 2>&1 || { tail -5 $(TOP_BUILD)/rc_lengths.log; exit 1; }
+	$(PYTHON_EXE) flow/top/rc_fit.py $(TOP_BUILD)/rc_lengths.txt $(RC_FIT_SPEF) flow/top/rc.tcl
 
 # TOP_ROUTE_ARGS passes settings to the detailed router (for example
 # DETAILED_ROUTE_END_ITERATION) and is part of the stage's key.
