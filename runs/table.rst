@@ -280,3 +280,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck), 0 router
      - 7,215,753 (cells 534,119, macros 6,681,634)
      - `top_clean_route <top_clean_route.rst>`_, SIGNOFF FAIL only on the M5.b row of the pending list, which no longer failed; setup open
+   * - jmem
+     - detailed route, fitted wire RC, setup margin 0.2 ns after global routing (trial)
+     - ``make top-gds``, ``91f5b5a`` with ``TOP_GRT_SETUP_MARGIN`` 0.2
+     - +0.123 (flow's final timing)
+     - 0 (flow)
+     - +0.029 (flow)
+     - 0
+     - 0 router
+     - not recorded
+     - `top_rc_fit <top_rc_fit.rst>`_, not signed off
+   * - jmem
+     - sign-off, fitted wire RC, setup margin 0.5 ns, grid via stacks paired to 60 um
+     - ``signoff run signoff/jmem.toml --record``, ``91f5b5a``
+     - +0.506
+     - 0
+     - +0.038 (all modes and corners pass)
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 7,222,402 (cells 540,767, macros 6,681,634)
+     - `top_rc_fit <top_rc_fit.rst>`_, SIGNOFF PASS
