@@ -68,8 +68,8 @@ outside CI.
        and ``tb/jmem_tb.sv`` ``+test=workload`` (fails if ``rec_ready`` is
        ever low). The drop checks of ``signoff/jmem_bank.toml`` and
        ``signoff/jmem.toml`` use them: partition 0.074% at 43.99 mW
-       (``50b9d45``), top 0.89% at 206.06 mW with each partition at its own
-       run's power (``d89a275``).
+       (``50b9d45``), top 0.92% at 206.35 mW with each partition at its own
+       run's power (``91f5b5a``).
    * - R4
      - With one fixed-point scale per field, jerk keeps 7 magnitude bits.
        Every particle below 1/254 of the largest jerk stores zero, and its
@@ -150,8 +150,8 @@ outside CI.
        insertion at each corner, and the top delays its own sinks to match.
        Expected total about 3.7 ns of 5.1 ns.
      - ``make check-clock-tree FLAT_FROM=signoff`` on the routed levels:
-       insertion 3.745 ns slow and 1.753 ns fast, skew 0.542 and 0.329 ns
-       (``d89a275``)
+       insertion 3.729 ns slow and 1.744 ns fast, skew 0.572 and 0.342 ns
+       (``91f5b5a``)
    * - R11
      - A core reset alone can swallow an AXI4-Lite access that the slave took
        just before the reset acts, so that the write is cut off halfway or
@@ -291,10 +291,10 @@ outside CI.
      - minor
      - Each rail takes at least 20% of TopMetal2 and 10% of the top's
        TopMetal1 pitch, and the metal leaving a tap is at least 10 um wide.
-     - Drop of ``signoff/jmem.toml``: 0.89%, passes; ``make check-em``: the
-       straps and vias pass, and VDD's rails; 18 VSS Metal1 rail pieces at the
-       southwest partition corner fail (worst 1.120 of the limit,
-       ``d89a275``), where two grids' via stacks land on one rail
+     - Drop of ``signoff/jmem.toml``: 0.92%, passes; ``make check-em``
+       passes on every layer (worst 0.584 of the limit, Metal1 rails,
+       ``91f5b5a``) once the rail via stacks of two grids closer than 60 um
+       are paired
    * - M13
      - About 500 nets cross the band's centre line.
      - minor
