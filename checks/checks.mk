@@ -128,20 +128,24 @@ check-em:
 	    { echo "EM FAIL: $$level: no result, see $(EM_OUT)/$$level.log"; failed=1; }; \
 	done; exit $$failed
 
-# bad input: the partition's VDD currents a hundred times over
+# bad input: the partition's VDD currents a hundred times over, and a VSS via line at
+# the die's corner, where no via stands
 check-em-bad:
 	@rm -rf build/checks/em_bad && mkdir -p build/checks/em_bad/currents
 	cp $(EM_BANK_CURRENTS)/*.current.csv build/checks/em_bad/currents/
 	awk -F, -v OFS=, 'NR > 1 { $$7 = sprintf("%.4e", $$7 * 100) } { print }' \
 	  $(EM_BANK_CURRENTS)/VDD.current.csv > build/checks/em_bad/currents/VDD.current.csv
+	echo 'Metal4,1.0000,1.0000,Metal5,1.0000,1.0000,1.000e-06' >> build/checks/em_bad/currents/VSS.current.csv
 	@if $(MAKE) --no-print-directory check-em EM_LEVELS=jmem_bank EM_OUT=build/checks/em_bad \
 	    EM_BANK_CURRENTS=build/checks/em_bad/currents > build/checks/em_bad/check.log 2>&1; then \
 	  echo "check-em passed with the VDD currents a hundred times over"; exit 1; \
 	fi; \
 	grep -q 'EM FAIL: jmem_bank: VDD .* above 70% of the limit' build/checks/em_bad/check.log || \
 	  { echo "check-em failed, but not on a current density"; tail -5 build/checks/em_bad/check.log; exit 1; }; \
+	grep -q 'EM FAIL: jmem_bank: no Via4 via or limit for line .*Metal4,1.0000,1.0000' build/checks/em_bad/check.log || \
+	  { echo "check-em failed, but not on the via line without a via"; exit 1; }; \
 	grep 'EM FAIL' build/checks/em_bad/check.log; \
-	echo "check-em-bad: the check fails on currents a hundred times over, as it must"
+	echo "check-em-bad: the check fails on currents a hundred times over and on a via line without a via, as it must"
 
 # top floorplan: aspect, partition places, channels, partition utilization
 .PHONY: check-floorplan-top check-floorplan-top-bad

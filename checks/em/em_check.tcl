@@ -117,11 +117,38 @@ proc wire_width {layer x0 y0 x1 y1} {
   return [expr {min($first, $second)}]
 }
 
-# the via nearest a node pair; the solver's nodes can sit up to a wire's width off its centre
-proc via_cuts {lower upper x0 y0 x1 y1} {
+# the via that joins a node pair
+# A node reaches a via when it lies within 1 um of the via's box, or on a shape of its
+# own layer that overlaps the box: the solver moves nodes along a strap to where it
+# meets a via of the next layer, up to half the strap's width from the via below.
+# Of the vias that both nodes reach, the nearest one counts.
+proc reaches {layer x y via} {
+  global wires bucket_size
+  lassign $via left bottom right top
+  if {max($left - $x, $x - $right, $bottom - $y, $y - $top, 0) <= 1000} {
+    return 1
+  }
+  set key $layer,[expr {$x / $bucket_size}],[expr {$y / $bucket_size}]
+  if {![info exists wires($key)]} {
+    return 0
+  }
+  foreach box $wires($key) {
+    lassign $box box_left box_bottom box_right box_top
+    if {[holds $box $x $y] && $box_left < $right && $box_right > $left && $box_bottom < $top && $box_top > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc via_cuts {lower upper x0 y0 x1 y1 layer0} {
   global vias bucket_size
   set nearest 0
-  set distance 1000
+  set distance ""
+  # the node on the lower layer first
+  if {$layer0 ne $lower} {
+    lassign [list $x0 $y0 $x1 $y1] x1 y1 x0 y0
+  }
   foreach key [lsort -unique [list [expr {$x0 / $bucket_size}],[expr {$y0 / $bucket_size}] \
       [expr {$x1 / $bucket_size}],[expr {$y1 / $bucket_size}]]] {
     if {![info exists vias($lower,$upper,$key)]} {
@@ -129,12 +156,14 @@ proc via_cuts {lower upper x0 y0 x1 y1} {
     }
     foreach entry $vias($lower,$upper,$key) {
       lassign $entry left bottom right top cuts
-      foreach {x y} [list $x0 $y0 $x1 $y1] {
-        set away [expr {max($left - $x, $x - $right, $bottom - $y, $y - $top, 0)}]
-        if {$away < $distance} {
-          set distance $away
-          set nearest $cuts
-        }
+      if {![reaches $lower $x0 $y0 $entry] || ![reaches $upper $x1 $y1 $entry]} {
+        continue
+      }
+      set away [expr {min(max($left - $x0, $x0 - $right, $bottom - $y0, $y0 - $top, 0),
+                          max($left - $x1, $x1 - $right, $bottom - $y1, $y1 - $top, 0))}]
+      if {$distance eq "" || $away < $distance} {
+        set distance $away
+        set nearest $cuts
       }
     }
   }
@@ -295,7 +324,7 @@ foreach net $nets {
         lassign [list $lower $upper] upper lower
       }
       set cut [[$lower getUpperLayer] getName]
-      set cuts [via_cuts [$lower getName] [$upper getName] $x0 $y0 $x1 $y1]
+      set cuts [via_cuts [$lower getName] [$upper getName] $x0 $y0 $x1 $y1 $layer0]
       if {!$cuts || ![info exists limit($cut)]} {
         incr unread
         if {$unread <= 5} {
