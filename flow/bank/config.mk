@@ -70,6 +70,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 50
 export HOLD_SLACK_MARGIN = 0.05
+# Each interface channel gets its own copies of the port's clock gates ahead of the
+# tree builder, so no gated tree runs from one channel into the other.
+export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts_pre.tcl
 # Timing is repaired once the port budgets follow the tree: the hook reads the SDC
 # again from BANK_CTS_SDC, since the flow has unset SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -66,7 +66,7 @@ bank-views-bad: bank-views
 	@echo "bank-views-bad: the checks failed as expected"
 
 # clock tree
-BANK_CTS_HOOKS := flow/bank/cts.tcl
+BANK_CTS_HOOKS := flow/bank/cts_pre.tcl flow/bank/cts.tcl
 BANK_CTS_DB := $(BANK_BUILD)/cts.odb
 
 .PHONY: bank-cts bank-cts-report
