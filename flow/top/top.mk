@@ -76,7 +76,7 @@ top-picture: top-place
 # TOP_BANK_INSERTION gives the partition's insertion to its registers, early and late by
 # corner, from the routed partition on its extracted parasitics (make bank-final-clock).
 TOP_PNR_VIEWS ?= $(TOP_BANK_VIEWS)
-TOP_BANK_INSERTION ?= slow 1.724 2.382 fast 0.748 1.097
+TOP_BANK_INSERTION ?= slow 1.623 2.150 fast 0.702 0.919
 TOP_BANK_GDS ?= build/jmem_bank/final.gds
 TOP_CPUS ?= 7-14
 TOP_PNR_FILES := $(TOP_PNR_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_PNR_VIEWS)/jmem_bank_$(corner).lib)
