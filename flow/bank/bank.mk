@@ -4,7 +4,10 @@ BANK_WORK := $(BANK_BUILD)/orfs
 BANK_RESULTS := $(BANK_WORK)/results/ihp-sg13g2/jmem_bank/base
 BANK_LOGS := $(BANK_WORK)/logs/ihp-sg13g2/jmem_bank/base
 BANK_REPORTS := $(BANK_WORK)/reports/ihp-sg13g2/jmem_bank/base
-BANK_ORFS = $(call orfs_make,$(BANK_WORK),$(BANK_CONFIG))
+# Every stage of the partition runs on six threads whatever the caller's FLOW_CORES,
+# so that a rebuild from the committed files repeats the recorded placement.
+BANK_CORES := 6
+BANK_ORFS = $(call orfs_make,$(BANK_WORK),$(BANK_CONFIG)) NUM_CORES=$(BANK_CORES)
 BANK_EARLY_DB := $(BANK_BUILD)/placed.odb
 
 BANK_RTL := designs/jmem_bank.json $(call design_files,designs/jmem_bank.json)
