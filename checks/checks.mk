@@ -30,11 +30,16 @@ FLAT_SIGNOFF_REPORTS ?= build/signoff/jmem_bank/report.json build/signoff/jmem/r
 CLOCK_INSERTION_MAX := 5.1
 CLOCK_SKEW_MAX := 0.7
 
-# the SRAM views are the kit's own, since the platform's give A_DOUT a wrong capacitance unit
-FLAT_LIBERTY_slow := $(STA_LIBRARIES)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The standard cells are timed with the flow's Liberty, which sign-off reads too
+# (revision 0.1.3), so that the flat figures stand beside the per-level ones. The kit's
+# libs.ref holds a later revision (0.1.4): FLAT_CELL_LIBS=$(STA_LIBRARIES)/sg13g2_stdcell/lib
+# times the design on that one. The SRAM views are the kit's own, since the platform's
+# give A_DOUT a wrong capacitance unit.
+FLAT_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLAT_LIBERTY_slow := $(FLAT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(STA_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(STA_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-FLAT_LIBERTY_fast := $(STA_LIBRARIES)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FLAT_LIBERTY_fast := $(FLAT_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(STA_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(STA_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
