@@ -350,3 +350,33 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck), 0 router
      - 7,217,840 (cells 536,315, macros 6,681,526)
      - `bank_outline <bank_outline.rst>`_, SIGNOFF FAIL only on levels (the partition's verdict)
+   * - jmem_bank
+     - sign-off, a clock-gate copy for each interface channel
+     - ``signoff run signoff/jmem_bank.toml --record``, ``f34f0fd``
+     - +0.100
+     - 0
+     - +0.078
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 916,925 (cells 316,515, macros 600,410)
+     - `channel_gates <channel_gates.rst>`_, SIGNOFF PASS
+   * - jmem
+     - detailed route on the ``f34f0fd`` partition
+     - ``make top-gds``, ``be69fbb``
+     - +0.342 (flow's final timing)
+     - 0 (flow)
+     - +0.012 (flow)
+     - 0
+     - 0 router
+     - not recorded
+     - `channel_gates <channel_gates.rst>`_
+   * - jmem
+     - sign-off on the ``f34f0fd`` partition
+     - ``signoff run signoff/jmem.toml --record``, ``be69fbb``
+     - +0.342
+     - 0
+     - +0.012 (all modes and corners pass)
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 7,218,242 (cells 536,716, macros 6,681,526)
+     - `channel_gates <channel_gates.rst>`_, SIGNOFF PASS
