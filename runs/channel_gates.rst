@@ -116,6 +116,14 @@ length (1.206e+06 um against 1.1796e+06).
      - 1.1796e+06 um
      - 1.206e+06 um
 
+``signoff run signoff/jmem_bank.toml --release`` on the same partition, with
+its own output folder, passed too (29 passed, the record compared against the
+row just written)::
+
+   SIGNOFF PASS jmem_bank: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The top was not run with ``--release``.
+
 ``make bank-final-clock`` read the routed tree on extracted parasitics:
 flops 1.623 to 2.150 ns slow and 0.702 to 0.919 ns fast, macro clock pins
 1.761 to 2.012 and 0.777 to 0.870 ns, spread 0.526 and 0.218 ns (0.658 and
