@@ -37,9 +37,20 @@ signoff:
 	$(SIGNOFF) run signoff/jmem_bank.toml --out $(SIGNOFF_OUT)/jmem_bank || status=1; \
 	$(SIGNOFF) run signoff/jmem.toml --out $(SIGNOFF_OUT)/jmem || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) report-power || status=1; \
 	exit $$status
 
-own-checks: check-scan check-xprop check-xprop-final check-flat-timing check-clock-tree \
+# placed instances of each final layout by class (flow/common/instance_count.tcl)
+.PHONY: instance-counts
+instance-counts:
+	@for level in jmem_bank jmem; do \
+	  COUNT_DB=build/$$level/final.odb openroad -no_init -threads 1 -exit flow/common/instance_count.tcl \
+	    > build/$$level/instance_count.txt 2>&1 || { tail -5 build/$$level/instance_count.txt; exit 1; }; \
+	  grep -q '^count design' build/$$level/instance_count.txt || { echo "instance-counts: no result for $$level"; exit 1; }; \
+	  grep '^count' build/$$level/instance_count.txt | sed "s/^/$$level /"; \
+	done
+
+own-checks: check-scan check-xprop check-xprop-final check-flat-timing check-flat-timing-kit check-clock-tree \
   check-em check-floorplan-top check-floorplan-bank
 
 -include ref/ref.mk
@@ -49,3 +60,4 @@ own-checks: check-scan check-xprop check-xprop-final check-flat-timing check-clo
 -include flow/bank/views.mk
 -include flow/top/top.mk
 -include checks/checks.mk
+-include checks/power/power.mk

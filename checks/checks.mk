@@ -66,6 +66,12 @@ check-clock-tree: $(addprefix $(STA_OUT)/func_,$(addsuffix .log,$(FLAT_CLOCK_COR
 	@tclsh checks/sta/judge_clock.tcl $(STA_OUT) "$(FLAT_CLOCK_CORNERS)" $(CLOCK_INSERTION_MAX) \
 	  $(CLOCK_SKEW_MAX) | tee $(STA_OUT)/clock_summary.txt; exit $${PIPESTATUS[0]}
 
+# the same sessions on the kit's own standard-cell Liberty (revision 0.1.4)
+.PHONY: check-flat-timing-kit
+check-flat-timing-kit:
+	@$(MAKE) --no-print-directory check-flat-timing STA_OUT=build/checks/sta_kit_libs \
+	  FLAT_CELL_LIBS=$(STA_LIBRARIES)/sg13g2_stdcell/lib
+
 # bad input: a core clock of 2 ns
 check-flat-timing-bad:
 	@mkdir -p build/checks/sta_bad
