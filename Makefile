@@ -61,3 +61,4 @@ own-checks: check-scan check-xprop check-xprop-final check-flat-timing check-fla
 -include flow/top/top.mk
 -include checks/checks.mk
 -include checks/power/power.mk
+-include flow/handoff/handoff.mk
