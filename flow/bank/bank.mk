@@ -177,7 +177,7 @@ bank-eco: bank-route
 	    ECO_SOURCE_DB=$(abspath $(BANK_BUILD)/eco_hold.odb) ECO_SPEF=$(abspath $(BANK_BUILD))/eco_hold \
 	    ECO_SDC=$(abspath $(BANK_SDC)) ECO_DB=$(abspath $(BANK_BUILD)/eco.odb) \
 	    > $(BANK_BUILD)/eco_setup.log 2>&1 || { tail -20 $(BANK_BUILD)/eco_setup.log; exit 1; })
-	grep -E '^eco |FLW-0960|FLW-0968|FLW-0969|DRT-0199|ANT-0002' $(BANK_BUILD)/eco.log $(BANK_BUILD)/eco_setup.log | tail -10
+	grep -E '^eco |FLW-0943|FLW-0960|FLW-0968|FLW-0969|DRT-0199|ANT-0002' $(BANK_BUILD)/eco.log $(BANK_BUILD)/eco_setup.log | tail -10
 
 # fill, the flow's final report and netlist, then extraction and timing of both modes
 # with the SPEF of each corner

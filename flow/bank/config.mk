@@ -70,6 +70,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 50
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired to 0.2 ns, not to zero. Repaired to zero, the select paths of the
+# predictor's axis stages kept single-strength gates on long wires, and the kit's later
+# standard-cell Liberty (0.1.4) times those gates up to 0.13 ns slower than the flow's.
+export SETUP_SLACK_MARGIN = 0.2
 # Each interface channel gets its own copies of the port's clock gates ahead of the
 # tree builder, so no gated tree runs from one channel into the other.
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts_pre.tcl

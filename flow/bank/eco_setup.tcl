@@ -77,10 +77,35 @@ foreach cell [failing_path_cells] {
 }
 utl::info FLW 968 "eco: $upsized buffers upsized, $relieved delay cells made buffers on setup paths"
 
+# record macro outputs near their load limit
+# The hold round moves cells and routes their nets again, which can lengthen a read
+# data wire after that round judged it. A read data pin over 58 fF on the round's
+# extraction gets a buffer at the pin, as in the hold round.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set load [sta::Net_capacitance [get_nets -of_objects $pin] [sta::cmd_scene] max]
+    if {$load <= 58e-15} continue
+    set box [$iterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+      -buffer_name read_buffer_$buffered -net_name read_net_$buffered
+    utl::info FLW 943 [format "eco: buffer at %s/%s, %.1f fF" [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}]]
+  }
+}
+
 # swapped cells are legalized alone, and their nets routed again
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -94,7 +119,8 @@ global_route -end_incremental
 
 set rerouted 0
 foreach inst [$block getInsts] {
-  if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
