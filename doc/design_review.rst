@@ -228,7 +228,8 @@ outside CI.
      - With the reservation at the list read (R2) the hold is 17 cycles.
        Depth 6 gives about 199 cycles, depth 7 about 173 and depth 8 about
        154. The default is 8.
-     - ``FIGURE list64_cycles`` of ``tb/jmem_tb.sv`` ``+test=workload``
+     - ``FIGURE list64_cycles`` of ``tb/jmem_tb.sv`` ``+test=workload``; at
+       depth 7 the testbench measured 185 cycles (``runs/rob_depth.rst``)
    * - M2
      - The partition has no bank number, so it cannot rebuild the 11-bit
        index of the prediction word.

@@ -380,3 +380,33 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck), 0 router
      - 7,218,242 (cells 536,716, macros 6,681,526)
      - `channel_gates <channel_gates.rst>`_, SIGNOFF PASS
+   * - jmem_bank
+     - sign-off, setup repaired to a 0.2 ns margin, first build
+     - ``signoff run signoff/jmem_bank.toml --record``, ``9bb1c87`` with the margin
+     - +0.105
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout deck), 0 router
+     - not recorded
+     - `closure_margin <closure_margin.rst>`_, SIGNOFF FAIL on electrical (``u_mem3/u_macro/A_DOUT[42]`` 68.42 fF, limit 64)
+   * - jmem_bank
+     - sign-off, read data pins buffered in the ECO's setup round
+     - ``signoff run signoff/jmem_bank.toml --record``, ``37f7985``
+     - +0.104
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 916,707 (cells 316,297, macros 600,410)
+     - `closure_margin <closure_margin.rst>`_, SIGNOFF PASS (29 passed)
+   * - jmem_bank
+     - release bars on the same layout
+     - ``signoff run signoff/jmem_bank.toml --release``, ``37f7985``
+     - +0.104
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 916,707
+     - SIGNOFF PASS (30 passed, record compared)

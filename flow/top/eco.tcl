@@ -3,6 +3,21 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Extraction orders every wire into paths from the driver, and the detailed router misreads
+# them: a turn into an extended point at a port or macro pin becomes a diagonal segment
+# (DRT-1010), segments after a via down land a layer too high, and the router's patches
+# are lost. Each routed wire is copied into its net's global wire before extraction and put
+# back after.
+set block [ord::get_db_block]
+set kept {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set copy [odb::dbWire_create $net 1]
+  $copy append $wire
+  lappend kept $net
+}
+
 # extracted parasitics by corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -18,6 +33,17 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   close $stream
   read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
 }
+
+# routed wires back
+foreach net $kept {
+  odb::dbWire_destroy [$net getWire]
+  set copy [$net getGlobalWire]
+  set wire [odb::dbWire_create $net]
+  $wire append $copy
+  odb::dbWire_destroy $copy
+  $net setWireOrdered 0
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CTS_SDC)
 set_propagated_clock [all_clocks]
@@ -25,7 +51,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # pins of every net before the repair
-set block [ord::get_db_block]
 # A resized cell that legalization moves keeps its old wires on pins that are no longer
 # there, so the master and place of each pin's cell count too.
 proc net_pins {net} {
@@ -50,7 +75,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-remove_fillers
+# Only the fill cells make room for the repair. remove_fillers takes the decap cells
+# too, and the fill placed after the repair has none.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -verbose
 set locked {}
@@ -67,8 +98,6 @@ foreach name $locked {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
-global_route -end_incremental
-
 # wires of the nets whose pins changed are routed again
 set changed 0
 foreach net [$block getNets] {
@@ -83,6 +112,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 970 "eco: $changed nets to route again"
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # rerouted nets can break the antenna rule again

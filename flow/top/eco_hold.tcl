@@ -12,6 +12,21 @@ if {[llength $corner] != 1} {
 }
 set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 
+# Extraction orders every wire into paths from the driver, and the detailed router misreads
+# them: a turn into an extended point at a port or macro pin becomes a diagonal segment
+# (DRT-1010), segments after a via down land a layer too high, and the router's patches
+# are lost. Each routed wire is copied into its net's global wire before extraction and put
+# back after.
+set block [ord::get_db_block]
+set kept {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set copy [odb::dbWire_create $net 1]
+  $copy append $wire
+  lappend kept $net
+}
+
 # extracted parasitics of this corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -28,6 +43,16 @@ puts -nonewline $stream $scaled
 close $stream
 read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
 
+# routed wires back
+foreach net $kept {
+  odb::dbWire_destroy [$net getWire]
+  set copy [$net getGlobalWire]
+  set wire [odb::dbWire_create $net]
+  $wire append $copy
+  odb::dbWire_destroy $copy
+  $net setWireOrdered 0
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -39,11 +64,10 @@ utl::info FLW 974 [format "eco hold: %s %s before, setup %.3f ns, hold %.3f ns" 
 if {$hold_before >= $::env(ECO_HOLD_MARGIN)} {
   write_db $::env(ECO_DB)
   utl::info FLW 975 "eco hold: nothing to repair"
-  return
+  exit
 }
 
 # pins of every net before the repair
-set block [ord::get_db_block]
 # A resized cell that legalization moves keeps its old wires on pins that are no longer
 # there, so the master and place of each pin's cell count too.
 proc net_pins {net} {
@@ -67,7 +91,13 @@ foreach inst [$block getInsts] {
 
 # hold repair, new cells legalized around the locked rest
 global_route -start_incremental
-remove_fillers
+# Only the fill cells make room for the repair. remove_fillers takes the decap cells
+# too, and the fill placed after the repair has none.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set locked {}
 foreach inst [$block getInsts] {
@@ -83,8 +113,6 @@ foreach name $locked {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
-global_route -end_incremental
-
 # wires of the nets whose pins changed are routed again
 set changed 0
 foreach net [$block getNets] {
@@ -99,6 +127,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 976 "eco hold: $changed nets to route again"
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
   repair_antennas

@@ -76,7 +76,7 @@ top-picture: top-place
 # TOP_BANK_INSERTION gives the partition's insertion to its registers, early and late by
 # corner, from the routed partition on its extracted parasitics (make bank-final-clock).
 TOP_PNR_VIEWS ?= $(TOP_BANK_VIEWS)
-TOP_BANK_INSERTION ?= slow 1.623 2.150 fast 0.702 0.919
+TOP_BANK_INSERTION ?= slow 1.628 2.149 fast 0.704 0.917
 TOP_BANK_GDS ?= build/jmem_bank/final.gds
 TOP_CPUS ?= 7-14
 TOP_PNR_FILES := $(TOP_PNR_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_PNR_VIEWS)/jmem_bank_$(corner).lib)
@@ -183,13 +183,17 @@ top-route: top-grt
 
 # timing ECO on the routed layout
 # The first session repairs hold, then setup, at both corners on the flow's SDC. Sessions
-# named in TOP_ECO_HOLD_SESSIONS (for example func:fast shift:fast) then repair hold one
-# mode and one corner a session, on the sign-off SDCs. Each session extracts the layout,
-# legalizes new and resized cells, and routes their nets again. These stages time the
-# partitions on their routed views. Hold between clk and aclk and the shift inputs are
-# repaired before global routing (top-hold), so no such session is named by default.
-TOP_ECO_HOLD_MARGIN ?= 0.05
-TOP_ECO_HOLD_SESSIONS ?=
+# named in TOP_ECO_HOLD_SESSIONS then repair hold one mode and one corner a session, on
+# the sign-off SDCs. Each session extracts the layout, legalizes new and resized cells,
+# and routes their nets again. These stages time the partitions on their routed views.
+# The hold repair before global routing works on placement parasitics. On be69fbb it
+# left +0.109 ns there, and the extracted top held +0.012 ns on a scan path from u_rec_in
+# into the reorder buffer, which has no logic and rests on the 0.25 ns by which the
+# capture register's clock follows the launch register's. The ECO repairs every path on
+# the extracted layout to 0.08 ns, which also covers the kit's later Liberty revision
+# (0.1.4), 0.028 ns slower on that path.
+TOP_ECO_HOLD_MARGIN ?= 0.08
+TOP_ECO_HOLD_SESSIONS ?= func:fast shift:fast
 TOP_ECO_ROUTE_PASSES ?= 8
 TOP_FINAL_VIEWS ?= build/jmem_bank/views_final
 TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib)
@@ -223,10 +227,7 @@ top-eco: top-route
 # the flow's final report and netlist, extraction by corner, then timing of both modes,
 # each corner in a session of its own
 TOP_FINAL_SCRIPTS := flow/top/extract.tcl flow/top/final_timing.tcl constraints/jmem_func.sdc constraints/jmem_shift.sdc
-# The ECO's incremental detailed route stops with DRT-1010 (a non-orthogonal wire that
-# the router reads from its own routing, at port and macro pins), so the final stage
-# takes the routed layout.
-TOP_FINAL_FROM ?= route
+TOP_FINAL_FROM ?= eco
 top-final: top-$(TOP_FINAL_FROM)
 	$(call keyed_stage,$(TOP_BUILD)/final.key,final,$(TOP_CONFIG), \
 	  $(TOP_BUILD)/$(TOP_FINAL_FROM).key $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES), \
