@@ -5,7 +5,11 @@
 STA_OUT ?= build/checks/sta
 STA_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# FLAT_FROM=signoff reads each level's netlist and SPEF from its sign-off run instead
+# Each level's netlist and SPEF come from its sign-off run, which writes the netlist from
+# the final database with every cell. The flow's final netlist leaves out the antenna
+# diodes, so the top's SPEF annotates about 460 nets across the partition pins only in
+# part. FLAT_FROM=flow reads the flow's files.
+FLAT_FROM ?= signoff
 ifeq ($(FLAT_FROM),signoff)
 FLAT_TOP_NETLIST ?= build/signoff/jmem/layout/final.v
 FLAT_BANK_NETLIST ?= build/signoff/jmem_bank/layout/final.v

@@ -82,6 +82,46 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+# long clock leaf nets
+# The reorder buffer's gated trees end in leaf nets of 480 to 660 um from a buf_16 to
+# six registers, which saw up to 151 ps of clock slew at the typical corner against
+# 150 ps (190 ps at the slow corner). Each clock net with a register clock pin over
+# 150 ps at the slow corner gets a buffer at the centre of its loads. The hold repair
+# below sees the later clock.
+set leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.150} continue
+  dict set leaves [[$iterm getNet] getName] 1
+}
+set leaf 0
+foreach name [dict keys $leaves] {
+  set loads {}
+  set first ""
+  set x 0.0
+  set y 0.0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$first eq ""} {
+      set first $iterm
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength $loads]
+  incr leaf
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+    -buffer_name clock_leaf_$leaf -net_name clock_leaf_net_$leaf
+  [$first getNet] setSigType CLOCK
+  utl::info FLW 971 "eco: clock buffer for $count loads of $name"
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -verbose
 set locked {}
