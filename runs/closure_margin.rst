@@ -100,3 +100,120 @@ nets routed again, 38, 25, 22 and 0 violations in passes 0 to 3, no antenna
 violation, hold from +0.012 to +0.052 ns at a margin of 0.05 ns and +0.083 ns
 after a ``func`` fast session at 0.08 ns, setup unchanged at +0.342 ns. The
 final stage now takes the ECO's database (``TOP_FINAL_FROM = eco``).
+
+Two faults of the ECO came out on the rebuilt top. Its ``remove_fillers``
+also took the 602 decap cells that the flow places before detailed routing,
+and the fill after the repair put back none, so the ECO now removes only the
+cells of ``FILL_CELLS``. The first whole sign-off run of the rebuilt top then
+failed on clock slew alone::
+
+   fail slew/func/typ_1p20V_25C: 151.14 ps (at most 150), u_rob/g_entry[5].word[166]$_DFF_P_/CLK; 3 of 3815 pins over
+
+The reorder buffer's gated trees end in leaf nets from a ``sg13g2_buf_16``
+to six data registers, 480 to 660 um away. On the flow's extraction the
+registers of entries 5, 1 and 0 read 190, 174 and 154 ps at the slow corner.
+The ECO now gives each clock net with a register pin over 150 ps at the slow
+corner a ``sg13g2_buf_8`` at the centre of its loads, ahead of the hold
+repair, which then sees the later clock. It buffered the three ``data_clk``
+leaf nets of entries 0, 1 and 5.
+
+Result
+======
+
+The top was rebuilt from synthesis on the partition of ``37f7985``, with the
+ECO as its final stage (``make top-gds``). The ECO's first session put in
+three clock buffers and 14 hold buffers, routed 34 nets again (255, 83, 93
+and 0 violations in passes 0 to 3, no antenna violation), and the ``func``
+and ``shift`` fast sessions found hold at +0.080 ns and had nothing to repair.
+
+.. list-table:: Flow's final timing of the top (ns)
+   :header-rows: 1
+
+   * - Figure
+     - ``be69fbb``
+     - ``14a95a8``
+   * - func slow setup
+     - +0.342
+     - +0.371
+   * - func fast hold
+     - +0.012
+     - +0.081
+   * - shift fast hold
+     - +0.012
+     - +0.081
+
+Flat timing over both levels on the sign-off netlists and SPEF of the
+partition of ``37f7985`` and the top of ``14a95a8`` (``make check-flat-timing
+check-flat-timing-kit``), worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - 0.1.3, ``be69fbb``
+     - 0.1.4, ``be69fbb``
+     - 0.1.3, ``14a95a8``
+     - 0.1.4, ``14a95a8``
+   * - func slow setup
+     - +0.111
+     - -0.025
+     - +0.367
+     - +0.211
+   * - func fast hold
+     - +0.012
+     - -0.016
+     - +0.069
+     - +0.024
+   * - shift fast hold
+     - +0.012
+     - -0.016
+     - +0.069
+     - +0.023
+
+The worst hold on 0.1.4 is now an input port path (``list_data[26]`` into
+``u_list_mem/load_upper[10]``, +0.024 ns), followed by a path inside each
+partition (``u_pred/meta_tag[0]`` into ``u_port/req_data_q[154]``, +0.038
+ns). The flat clock tree reads 3.554 ns of insertion and 0.654 ns of skew at
+the slow corner (``make check-clock-tree``), against 3.380 and 0.522 ns on
+``be69fbb``: the three clock leaf buffers make the latest registers later.
+The skew keeps 46 ps to the 0.7 ns limit.
+
+.. list-table:: Sign-off of the final layouts (``signoff run --record``)
+   :header-rows: 1
+
+   * - Figure
+     - ``jmem_bank``, ``37f7985``
+     - ``jmem``, ``14a95a8``
+   * - func setup slow / typ / fast (ns)
+     - +0.104 / +0.613 / +0.908
+     - +0.371 / +2.115 / +2.819
+   * - func hold slow / typ / fast (ns)
+     - +0.251 / +0.149 / +0.076
+     - +0.275 / +0.159 / +0.081
+   * - shift setup slow / fast (ns)
+     - +21.864 / +23.029
+     - +20.127 / +22.325
+   * - clock latency, skew, slew
+     - 1.888 ns, 0.333 ns, 63.4 ps
+     - 3.285 ns, 0.615 ns, 104.7 ps
+   * - static IR drop at 1.0 times
+     - 1.07 mV (0.089%) at 43.45 mW
+     - 9.75 mV (0.81%) at 204.23 mW
+   * - DRC, LVS, antenna, router
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+   * - verdict
+     - SIGNOFF PASS, 29 checks; ``--release`` 30
+     - SIGNOFF PASS, 30 checks; ``--release`` 31
+
+TNS is 0 in every mode and corner at both levels. At 1.25 times the load
+(``make report-power``) the top's worst drop is 12.18 mV and the partition's
+1.34 mV, and the top's drop at a partition's pins plus the partition's own is
+at most 4.82 mV, against 24 mV. The worst electromigration line is 0.751 at
+the top and 0.312 in the partition (``make check-em``).
+
+Not checked
+===========
+
+No clean-checkout ``make signoff`` was run. The layouts were built by the keyed
+targets, stage by stage, from the committed files of each commit named.

@@ -410,3 +410,43 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck), 0 router
      - 916,707
      - SIGNOFF PASS (30 passed, record compared)
+   * - jmem
+     - sign-off of the rebuilt top, ECO without clock leaf buffers
+     - ``signoff run signoff/jmem.toml --record``, ``450dd61``
+     - +0.371
+     - 0
+     - +0.081
+     - 0
+     - not run (stopped after ``clocks`` failed)
+     - not recorded
+     - `closure_margin <closure_margin.rst>`_, ``clocks`` failed on slew at typ (151.14 ps, 3 pins); the run was stopped
+   * - jmem
+     - ECO with clock leaf buffers, final layout
+     - ``make top-gds``, ``14a95a8``
+     - +0.371 (flow's final timing)
+     - 0 (flow)
+     - +0.081 (flow)
+     - 0
+     - 0 router
+     - not recorded
+     - `closure_margin <closure_margin.rst>`_
+   * - jmem
+     - sign-off of the final layout
+     - ``signoff run signoff/jmem.toml --record``, ``14a95a8``
+     - +0.371
+     - 0
+     - +0.081 (all modes and corners pass)
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 7,218,049 (cells 536,524, macros 6,681,526)
+     - `closure_margin <closure_margin.rst>`_, SIGNOFF PASS (30 passed)
+   * - jmem
+     - release bars on the final layout
+     - ``signoff run signoff/jmem.toml --release``, ``14a95a8``
+     - +0.371
+     - 0
+     - +0.081
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 7,218,049 (cells 536,524, macros 6,681,526)
+     - `closure_margin <closure_margin.rst>`_, SIGNOFF PASS (31 passed); one run began before the record run ended and compared against the earlier record, a second began after it

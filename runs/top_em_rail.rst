@@ -84,3 +84,8 @@ Not checked
 The solver's currents do not balance at every node, so the split among the
 three stacks (Via1 sums of 36, 139 and 61 uA) is approximate. VSS was not
 traced. No layout was built with the clock buffers spread.
+
+On the rebuilt top of ``14a95a8`` the tree placed its buffers differently, and
+the worst line is the rail at y 975.24 um again, at 0.751 (VDD Metal1, 0.231 mA
+at (39.12, 975.24) um, ``make check-em`` on that top's sign-off run). The worst
+VSS line is 0.485.
