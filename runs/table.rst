@@ -449,4 +449,4 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0
      - 0 (KLayout deck), 0 router
      - 7,218,049 (cells 536,524, macros 6,681,526)
-     - `closure_margin <closure_margin.rst>`_, SIGNOFF PASS (31 passed); one run began before the record run ended and compared against the earlier record, a second began after it
+     - `closure_margin <closure_margin.rst>`_, SIGNOFF PASS (31 passed); one run began before the record run ended and compared against the earlier record; a second, begun after the record run, also passed (31 passed, record compared with the final record)
