@@ -203,6 +203,29 @@ check-handoff:
 	  --modes "$(HANDOFF_MODES)" --scales "$(HANDOFF_SPEF_SCALES)" | tee $(HANDOFF_CHECK)/summary.txt; \
 	  exit $${PIPESTATUS[0]}
 
+# times at each port group and the clock arrival at its port registers, flat on the
+# handoff's netlists and parasitics, one corner a session
+HANDOFF_TIMES = $(HANDOFF_WORK)/times
+.PHONY: port-times
+port-times:
+	rm -rf $(HANDOFF_TIMES)
+	mkdir -p $(HANDOFF_TIMES)
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  HANDOFF_CORNER=$(corner) \
+	    HANDOFF_LIBERTY="$(HANDOFF_TOP_LIBS_$(corner)) $(call handoff_sram_lib,$(corner),RM_IHPSG13_1P_512x64_c2_bm_bist)" \
+	    HANDOFF_NETLISTS="$(HANDOFF_BANK_DIR)/jmem_bank.v $(HANDOFF_TOP_DIR)/jmem.v" \
+	    HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/jmem_$(corner).spef HANDOFF_PATH_SPEF=$(HANDOFF_BANK_DIR)/jmem_bank_$(corner).spef \
+	    HANDOFF_SDC=$(HANDOFF_TOP_DIR)/jmem_func.sdc HANDOFF_TIMES=$(HANDOFF_TIMES)/$(corner).txt \
+	    $(HANDOFF_STA) flow/handoff/port_times.tcl > $(HANDOFF_TIMES)/$(corner).log 2>&1 & ) \
+	wait
+	@for corner in $(HANDOFF_CORNERS); do \
+	  grep -q "^port times $$corner written" $(HANDOFF_TIMES)/$$corner.log \
+	    || { grep -h 'FAIL\|Error' $(HANDOFF_TIMES)/$$corner.log; echo "port-times: $$corner failed"; exit 1; }; \
+	done
+	python3 flow/handoff/port_times.py --corners "$(HANDOFF_CORNERS)" --times $(HANDOFF_TIMES) \
+	  --manifest $(HANDOFF_TOP_DIR)/manifest.json > $(HANDOFF_OUT)/port_times.rst
+	@cat $(HANDOFF_OUT)/port_times.rst
+
 # the check must fail on a top abstract with a moved pin, a partition SPEF of the wrong
 # corner (the slow file under the fast name) and a top Liberty view without a pin, and
 # name each of them
