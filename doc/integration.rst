@@ -11,59 +11,67 @@ southwest corner. Signal formats and the behaviour at every port are given in
 `Interface <interface.rst>`_, and the floorplan, clocking and reset design in
 the `specification <plan.rst>`_.
 
-The outline figures below come from the top's placed design
-(``make top-place``, commit 8e15216). Position figures are plan estimates until
-the flow's placed designs replace them. *Port positions: to be filled from the
-top's placed design.*
+Every measured figure in these notes comes from release 1.0, a ``make
+signoff`` on a clean checkout of commit ``89d0080`` with an empty ``build/``,
+followed by ``make handoff`` and ``make port-times`` on that build. The
+release run is recorded in ``runs/release_1_0.rst``.
 
 
 Ports and placement
 ===================
 
+The die is 3,524.16 x 2,358.72 um and its core 3,504.00 x 2,336.04 um (1.50:1,
+landscape). The band that carries the functional ports runs across the middle
+of the core and is 423.36 um high (y 967.68 to 1,391.04 um). Pin positions
+below are the centres of the pins in the top's abstract
+(``build/handoff/jmem/jmem.lef``), with the die's lower left corner at (0, 0).
+West and east pins alternate between Metal3 and Metal5, 0.84 to 1.26 um
+apart on the west edge and 1.68 to 2.10 um apart on the east edge.
+
 .. list-table:: Port groups of ``jmem``
    :header-rows: 1
-   :widths: 22 22 12 12 32
+   :widths: 20 26 22 10 22
 
    * - Group
      - Signals
-     - Edge
+     - Position (um)
      - Clock
      - Budget (input and output delay)
    * - corrected records
      - ``rec_valid``, ``rec_ready``, ``rec_index[10:0]``,
        ``rec_data[255:0]``
-     - west, in the band
+     - west, y 1,110.90 to 1,382.64
      - ``clk``
      - 4.2 ns
    * - list load
      - ``list_valid``, ``list_ready``, ``list_data[31:0]``
-     - west, in the band
+     - west, y 1,076.46 to 1,110.06
+     - ``clk``
+     - 4.2 ns
+   * - AXI4-Lite clock phase
+     - ``aclk_en``
+     - west, y 1,075.62
      - ``clk``
      - 4.2 ns
    * - AXI4-Lite
      - ``s_axil_*``, 8-bit address, 32-bit data
-     - west, in the band
+     - west, y 976.08 to 1,074.36
      - ``aclk``
      - 7.6 ns
-   * - AXI4-Lite clock phase
-     - ``aclk_en``
-     - west, in the band
-     - ``clk``
-     - 4.2 ns
    * - predicted neighbors
      - ``nbr_valid``, ``nbr_ready``, ``nbr_data[189:0]``,
        ``nbr_slot[4:0]``, ``nbr_last``, ``nbr_empty``
-     - east, in the band
+     - east, y 976.50 to 1,382.22
      - ``clk``
      - 3.4 ns
    * - clock and resets
      - ``clk``, ``rst_n``, ``aresetn``
-     - southwest corner
+     - south, x 24.96, 19.20 and 30.72 (Metal2)
      - ``clk``, ``aclk`` for ``aresetn``
      - 40% of the clock's period
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
-     - west, near the corner
+     - west, y 22.26 to 60.48
      - ``clk``
      - 40% of the clock's period
 
@@ -76,11 +84,9 @@ outputs pass one 2:1 multiplexer after their skid registers, with a select
 decoded from flops. No input reaches an output combinationally. In ``shift``
 mode the scan ports are held to 40% of the 40 ns ``scan_clk`` period.
 
-The die is 3524.16 x 2358.72 um and its core 3504.00 x 2336.04 um (1.50:1,
-landscape). The band that carries the functional ports runs across the middle
-of the core and is 423.36 um high (y 967.68 to 1391.04 um), so the west inputs
-and the east output lie within that height around the core's horizontal
-centre line.
+Thirteen inputs have no load: the ignored ``list_data`` bits 15:11 and
+30:27, and ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``. The outputs
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are tied low.
 
 
 Operation
@@ -128,8 +134,244 @@ In ``shift`` mode ``scan_clk`` (40 ns, 25 MHz) enters on ``clk``, with
 
 The block's clock tree has an insertion delay of at most 5.1 ns from the
 ``clk`` port to any flop or macro, and a skew of at most 0.7 ns, for balancing
-with the neighbors. *Measured insertion per corner: to be filled from the flat
-clock check.*
+with the neighbors. Flat timing over both levels (``make check-clock-tree``,
+release 1.0) measures it over all 11,753 clock pins, derated.
+
+.. list-table:: Clock insertion from the ``clk`` port, flat (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest pin
+     - Latest pin
+     - Skew (late arrivals)
+     - Partition registers, latest
+     - SRAM macros, earliest to latest
+   * - slow
+     - 2.623
+     - 3.554
+     - 0.654
+     - 3.254
+     - 2.753 to 3.120
+   * - fast
+     - 1.179
+     - 1.632
+     - 0.329
+     - 1.447
+     - 1.252 to 1.425
+
+The latest pin at both corners is a reorder-buffer register
+(``u_rob/g_entry[1].word[110]``) at the band's centre.
+
+
+Timing at the ports
+===================
+
+The table gives, at each port group and corner, the window in which the
+neighbours must drive an input, the window in which an output changes, and the
+clock arrival at the group's port registers. All times are in ns from the
+clock edge at the ``clk`` port and are timed flat, on both levels' final
+netlists and SPEF with the ``func`` constraints and 5% OCV (``make
+port-times``, release 1.0). An input must arrive no later than the latest
+time and must not change before the earliest time. An output's data arrives
+between its earliest and latest time. The register arrivals are the derated
+early and late arrivals at the clock pins of every first register behind an
+input and every last register ahead of an output. The clock gate that takes
+``rec_valid`` is timed but is left out of the arrivals.
+
+.. list-table:: Port windows and port register clock arrival (ns)
+   :header-rows: 1
+   :widths: 18 8 8 11 11 11 11 11 11
+
+   * - Group
+     - Clock
+     - Corner
+     - Latest at port
+     - Earliest at port
+     - Clock, early minimum
+     - Clock, late minimum
+     - Clock, late mean
+     - Clock, late maximum
+   * - west inputs (293 timed)
+     - ``clk``
+     - slow
+     - 8.132
+     - 2.441
+     - 2.659
+     - 2.939
+     - 3.071
+     - 3.093
+   * -
+     -
+     - typ
+     - 8.352
+     - 1.645
+     - 1.737
+     - 1.920
+     - 2.013
+     - 2.046
+   * -
+     -
+     - fast
+     - 8.435
+     - 1.187
+     - 1.208
+     - 1.335
+     - 1.393
+     - 1.443
+   * - ``nbr_ready``
+     - ``clk``
+     - slow
+     - 9.820
+     - 2.240
+     - 2.742
+     - 3.031
+     - 3.031
+     - 3.031
+   * -
+     -
+     - typ
+     - 9.361
+     - 1.554
+     - 1.808
+     - 1.998
+     - 1.998
+     - 1.998
+   * -
+     -
+     - fast
+     - 9.079
+     - 1.148
+     - 1.270
+     - 1.404
+     - 1.404
+     - 1.404
+   * - east outputs (198)
+     - ``clk``
+     - slow
+     - 6.694
+     - 3.359
+     - 2.725
+     - 3.012
+     - 3.037
+     - 3.071
+   * -
+     -
+     - typ
+     - 4.231
+     - 2.197
+     - 1.803
+     - 1.993
+     - 2.009
+     - 2.028
+   * -
+     -
+     - fast
+     - 2.827
+     - 1.513
+     - 1.256
+     - 1.388
+     - 1.399
+     - 1.414
+   * - ``rec_ready``, ``list_ready``
+     - ``clk``
+     - slow
+     - 4.760
+     - 3.425
+     - 2.659
+     - 2.939
+     - 3.018
+     - 3.097
+   * -
+     -
+     - typ
+     - 3.043
+     - 2.195
+     - 1.737
+     - 1.919
+     - 1.984
+     - 2.048
+   * -
+     -
+     - fast
+     - 2.057
+     - 1.501
+     - 1.208
+     - 1.335
+     - 1.389
+     - 1.443
+   * - AXI4-Lite inputs (53 timed)
+     - ``aclk``
+     - slow
+     - 16.878
+     - 1.495
+     - 3.108
+     - 3.435
+     - 3.450
+     - 3.463
+   * -
+     -
+     - typ
+     - 16.945
+     - 1.080
+     - 2.051
+     - 2.267
+     - 2.276
+     - 2.285
+   * -
+     -
+     - fast
+     - 16.924
+     - 0.799
+     - 1.432
+     - 1.583
+     - 1.589
+     - 1.595
+   * - AXI4-Lite outputs (39 timed)
+     - ``aclk``
+     - slow
+     - 4.660
+     - 3.651
+     - 3.118
+     - 3.446
+     - 3.451
+     - 3.462
+   * -
+     -
+     - typ
+     - 3.022
+     - 2.388
+     - 2.058
+     - 2.274
+     - 2.277
+     - 2.284
+   * -
+     -
+     - fast
+     - 2.069
+     - 1.654
+     - 1.435
+     - 1.587
+     - 1.589
+     - 1.594
+
+The east neighbour's capture registers should be clocked near the east
+outputs' register arrival (3.04 ns late mean at the slow corner, 1.40 ns at
+the fast corner), and the west neighbours' launch registers near the west
+inputs' (3.07 ns and 1.39 ns). With those trees, the slow corner leaves the
+east neighbour 8.47 - 0.25 - (6.69 - 3.04) = 4.57 ns for its own path and
+setup, against the 3.4 ns budget of the specification.
+
+Sign-off measures the same registers against the mean of all port registers
+of a clock. At ``clk`` the means are 2.960, 1.940 and 1.349 ns (slow, typ,
+fast) and the spread 0.161, 0.112 and 0.079 ns against 0.5 ns. At ``aclk``
+they are 3.285, 2.167 and 1.513 ns with a spread of 0.014 ns or less.
+
+The Liberty views ``jmem_CORNER.lib`` time the same ports from the top's own
+database. Against the flat times, their setup slack differs by -0.20 to +0.19
+ns, and their hold slack is optimistic by up to 0.93 ns at the east outputs
+(slow corner), since a view carries one clock-to-output table for each arc
+(``make check-handoff``). Hold at the ports should be taken from this table or
+from flat timing, not from the views.
 
 
 Resets
@@ -200,83 +442,220 @@ the first two ``aclk`` cycles of ``aresetn`` low is to be ignored by the
 master, because it may be withdrawn before its handshake.
 
 
-Hand-off views
-==============
+Scan test
+=========
 
-The Makefile builds every view from a clean checkout into
-``build/jmem/views/`` and ``build/jmem_bank/views/``, beside the routed
-database and GDS. None of them has been built yet.
+The block has full scan with mux-D flops (``sg13g2_sdfrbpq_1`` and ``_2``)
+in ten non-inverting chains. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. The SRAM macros are not in any chain, and their BIST ports
+are tied inactive.
 
-.. list-table:: Views
+.. list-table:: Scan chains
    :header-rows: 1
-   :widths: 16 16 68
 
-   * - View
+   * - Chain
      - Level
-     - Contents
-   * - GDS
-     - both
-     - ``final.gds`` of the top, with the partition's GDS merged, and of the
-       partition
-   * - LEF
-     - both
-     - abstract with pins, obstructions and the TopMetal2 supply taps (top),
-       and the partition abstract used by the top
-   * - Liberty
-     - both
-     - one file per corner, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``, each written in a session with that corner alone
-       from the functional constraints
-   * - netlist
-     - both
-     - final Verilog netlist after routing, with the partition as an
-       instance at the top
-   * - SPEF
-     - both
-     - parasitics per corner, the partition's read at its instance path
-   * - SDC
-     - both
-     - constraints per mode, ``func`` and ``shift``
+     - Flops
+   * - 0, 1
+     - top logic
+     - 1,907 and 1,908
+   * - 2 and 3, 4 and 5, 6 and 7, 8 and 9
+     - ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``
+     - 990 each
 
-A Liberty view times the block from its ports to its port registers only.
-Paths inside a partition are not in the top's Liberty, and chip-level timing
-that needs them must be run flat, with each level's netlist and SPEF.
+A test runs as follows.
+
+#. Hold ``test_mode`` at 1 for the whole test and ``rst_n`` and ``aresetn``
+   at 1. With ``test_mode`` at 1 the reset synchronizers are bypassed and
+   every register's reset follows its pin directly.
+#. Shift with ``scan_en`` at 1 and ``clk`` at 25 MHz (40 ns) for 1,908 cycles
+   to load every chain. Every clock gate passes the clock while ``scan_en`` is
+   1, so ``aclk`` follows ``clk``. ``aclk_en`` is not used during shift.
+#. Capture with ``scan_en`` at 0 for one or more ``clk`` cycles. Capture uses
+   the functional paths, and clock gates then follow their enables.
+#. Shift out with ``scan_en`` at 1 while the next pattern is shifted in.
+
+Only shift is a timing mode (``shift``, ``scan_clk`` of 40 ns). Capture at
+speed is timed as ``func`` mode. ``make check-scan`` shifts a pseudo-random pattern with one marker bit
+through every chain of the final netlists and compares it at the outputs
+(release 1.0: 10 chains, 3,897 cycles, no mismatch and no unknown bit).
 
 
 Power
 =====
 
 The block takes its supply on TopMetal2, where the chip's pad straps land at
-five taps per rail. VDD and VSS taps lie side by side.
+five 20 x 20 um taps per rail. VDD and VSS taps lie side by side. TopMetal2
+carries only supply over the block.
 
-.. list-table:: Supply taps on TopMetal2, centre of each 20 um tap
+The figures below are static analysis at the peak workload (a sustained
+gather with all four predictors busy while records arrive every cycle), 204.23
+mW at 1.2 V for the block and 43.45 mW for each partition, from the sign-off
+runs of release 1.0 and their report at 1.25 times that power (``make
+report-power``, ``build/reports/power/``). Static drop and current are linear
+in the load.
+
+.. list-table:: Supply taps on TopMetal2 and their current
    :header-rows: 1
 
-   * - Edge
-     - VDD, um
-     - VSS, um
+   * - Tap
+     - VDD centre (um)
+     - VDD current, 1.0 / 1.25 (mA)
+     - VSS centre (um)
+     - VSS current, 1.0 / 1.25 (mA)
    * - north, west
-     - (886.08, 2319.36)
-     - (886.08, 2279.36)
+     - (886.08, 2,319.36)
+     - 36.32 / 45.40
+     - (886.08, 2,279.36)
+     - 36.61 / 45.76
    * - north, east
-     - (2638.08, 2319.36)
-     - (2638.08, 2279.36)
+     - (2,638.08, 2,319.36)
+     - 36.27 / 45.34
+     - (2,638.08, 2,279.36)
+     - 35.91 / 44.89
    * - south, west
      - (886.08, 79.36)
+     - 36.40 / 45.50
      - (886.08, 39.36)
+     - 36.70 / 45.87
    * - south, east
-     - (2638.08, 79.36)
-     - (2638.08, 39.36)
+     - (2,638.08, 79.36)
+     - 36.31 / 45.38
+     - (2,638.08, 39.36)
+     - 35.93 / 44.92
    * - east
-     - (3504.08, 1199.36)
-     - (3504.08, 1159.36)
+     - (3,504.08, 1,199.36)
+     - 24.90 / 31.13
+     - (3,504.08, 1,159.36)
+     - 25.03 / 31.29
+   * - all
+     -
+     - 170.20 / 212.75
+     -
+     - 170.18 / 212.73
 
-Each tap carries about 35 mA (plan estimate). The metal leaving a tap is at
-least 10 um wide, and the chip's strap must land on at least that width.
-TopMetal2 carries only supply over the block. The block's own static drop is
-at most 1.6% at its peak workload (2% at 1.25 times that power), measured from
-the taps, and does not include the chip's drop up to the taps. *Tap currents
-and measured drop: to be filled from the sign-off runs of both levels.*
+The metal leaving a tap is at least 10 um wide, and the chip's strap must land
+on at least that width. The drops below are measured from the taps and do not
+include the chip's drop up to them.
+
+.. list-table:: Static IR drop from the taps
+   :header-rows: 1
+
+   * - Level and rail
+     - Worst, 1.0 (mV)
+     - Worst, 1.25 (mV)
+     - Limit at 1.25
+   * - ``jmem`` VDD
+     - 9.118
+     - 11.397
+     - 24 mV, shared
+   * - ``jmem`` VSS
+     - 9.747
+     - 12.184
+     - 24 mV, shared
+   * - ``jmem_bank`` VDD
+     - 1.070
+     - 1.337
+     - 24 mV, shared
+   * - ``jmem_bank`` VSS
+     - 0.829
+     - 1.036
+     - 24 mV, shared
+   * - top at a partition's pins plus that partition's worst, VDD
+     - 3.853 (``u_bank2``)
+     - 4.816
+     - 24 mV
+   * - top at a partition's pins plus that partition's worst, VSS
+     - 3.771 (``u_bank3``)
+     - 4.714
+     - 24 mV
+
+The worst drop of the top lies at the west edge of the band (x 11 to 14 um),
+farthest from the taps. Each partition draws 36.21 mA a rail at 1.0 times,
+spread over its 23 TopMetal1 straps.
+
+Current density at 1.25 times the load is at most 0.751 of 70% of the
+technology LEF's DC limit (top, VDD Metal1 rail at 39.12, 975.24 um) and
+0.485 on VSS. In the partition it is at most 0.310 (VDD) and 0.312 (VSS),
+both on Metal1. The TopMetal2 strap from the east tap carries 0.139 (VDD).
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from the signed-off
+databases into ``build/handoff/jmem/`` and ``build/handoff/jmem_bank/``
+without running a flow stage, and ``make check-handoff`` reads each back in
+the tool that takes it (``flow/handoff/README.rst``). Each folder holds a
+``manifest.json`` with every file's size and SHA-256, the commit and the
+sign-off verdict of the layout that it came from.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the top's final GDS with the partition and both SRAM layouts merged,
+       and the partition's with its record macros merged
+   * - ``LEVEL.lef``
+     - abstract: the top's with its signal pins on their edges, its supply
+       taps on TopMetal2 as pins and obstructions over the rest, and the
+       partition's as the top is built on it
+   * - ``LEVEL_CORNER.lib``
+     - one Liberty view per corner, ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V,
+       25 C) and ``fast`` (1.32 V, -40 C), each written in a session with that
+       corner alone from the ``func`` constraints
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - final Verilog netlist without and with supply pins, the partition as
+       an instance at the top
+   * - ``LEVEL_CORNER.spef``
+     - extracted parasitics per corner. The partition's is read at each of
+       its four instance paths for flat timing.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints per mode
+
+A Liberty view times the block from its ports to its port registers only.
+Paths inside a partition are not in the top's Liberty, and chip-level timing
+that needs them must be run flat, with each level's netlist and SPEF. Every
+arc of the top's view is related to ``clk``, the AXI4-Lite ports included,
+because a view keeps no arc of a clock generated inside the block. ``aclk``
+rises at every other rising edge of ``clk``, so the chip must time the
+AXI4-Lite ports in the view as two-cycle paths of ``clk``. The SDC files
+source ``/opt/signoff/sdc.tcl`` for their port budgets, which must be present
+where they are read.
+
+
+Standard-cell Liberty revisions
+===============================
+
+The flow and sign-off read the standard-cell Liberty that the flow's IHP
+SG13G2 platform carries (revision 0.1.3). The kit's own library folder holds
+revision 0.1.4, which times some single-strength gates about 0.13 ns slower
+at the slow corner. The block is timed flat on both (release 1.0).
+
+.. list-table:: Flat timing by Liberty revision (ns)
+   :header-rows: 1
+
+   * - Revision
+     - ``func`` setup, slow
+     - ``func`` hold, fast
+     - ``shift`` setup, slow
+     - ``shift`` hold, fast
+   * - 0.1.3 (``make check-flat-timing``)
+     - +0.367
+     - +0.069
+     - +20.103
+     - +0.069
+   * - 0.1.4 (``make check-flat-timing-kit``)
+     - +0.211
+     - +0.024
+     - +19.952
+     - +0.023
+
+TNS is 0 in every session. The thinnest hold on 0.1.4 is the input
+``list_data[26]`` to a list macro's input register.
 
 
 Integration requirements
@@ -305,3 +684,16 @@ The chip must guarantee the following.
 - LIST_PTR written only while LOAD_EMPTY = 1 and no list word is offered.
 - ``scan_en`` = 0 and ``test_mode`` = 0 in functional operation.
 - Pad straps of at least 10 um on each of the five taps of each rail.
+
+
+Open items
+==========
+
+- The Liberty views' hold at the ports is optimistic (see Timing at the
+  ports).
+- Flat clock skew is 0.654 ns against 0.7 ns at the slow corner, and flat
+  fast hold on Liberty 0.1.4 is +0.023 ns. Both are met with thin margins.
+- The top's worst current-density line is a VDD Metal1 rail at 0.751 of the
+  budget, where current passes between the partition's grid and the band's
+  grid.
+- Three mutants of the top survive the testbench (``doc/design_review.rst``).

@@ -450,3 +450,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck), 0 router
      - 7,218,049 (cells 536,524, macros 6,681,526)
      - `closure_margin <closure_margin.rst>`_, SIGNOFF PASS (31 passed); one run began before the record run ended and compared against the earlier record; a second, begun after the record run, also passed (31 passed, record compared with the final record)
+   * - jmem_bank
+     - release 1.0, clean checkout to sign-off
+     - ``make signoff``, then ``signoff run signoff/jmem_bank.toml --release``, ``89d0080``
+     - +0.104
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 916,707 (cells 316,297, macros 600,410)
+     - `release_1_0 <release_1_0.rst>`_, SIGNOFF PASS (29 passed in ``make signoff``, 30 with the lock in ``--release``)
+   * - jmem
+     - release 1.0, clean checkout to sign-off
+     - ``make signoff``, then ``signoff run signoff/jmem.toml --release``, ``89d0080``
+     - +0.371
+     - 0
+     - +0.081
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 7,218,049 (cells 536,524, macros 6,681,526)
+     - `release_1_0 <release_1_0.rst>`_, SIGNOFF PASS (30 passed in ``make signoff``, 31 with the lock in ``--release``)
