@@ -28,7 +28,7 @@ Runs
      - passed (23 sessions)
    * - ``signoff run signoff/jmem_bank.toml --release`` in the clean clone
      - 457 s
-     - SIGNOFF PASS, 29 passed; ``lock`` not applicable (no ``../shared/lock``
+     - SIGNOFF PASS, 29 passed; ``lock`` not applicable (no locked limits
        beside the clone)
    * - ``signoff run signoff/jmem_bank.toml --release`` in a checkout of
        ``89d0080`` beside the lock, ``build/`` linked to the release build
@@ -53,9 +53,10 @@ power report (10 minutes). The stages ran with their committed thread counts
 
 The sign-off runs inside ``make signoff`` and the first partition
 ``--release`` report ``lock`` as not applicable, since the command looks for
-the lock beside the checkout. The release runs were therefore made again from a
+the locked limits beside the checkout. The release runs were therefore made again from a
 second checkout of the same commit that has the lock beside it, on the same
-``build/``. ``signoff lock`` there reads "2 of 2 locked files" unchanged.
+``build/``. ``signoff lock`` there reads ``pass files: 0 of 2 locked files are missing
+or changed``.
 
 ``make port-times`` did not exist at ``89d0080``. It was run from ``b9ce2e7``,
 which adds only the script, with ``HANDOFF_OUT`` and ``HANDOFF_WORK`` set to
