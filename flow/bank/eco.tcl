@@ -276,6 +276,94 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   incr rounds
 }
+
+# diodes at record macro pins
+# check_antennas reads no ANTENNAMAXAREACAR of a macro pin, so it passes a net into a
+# record macro without the macro's own metal (a ratio of up to 70 on Metal2). On the
+# merged layout the kit's deck found an address net of two macros at 262 against 200,
+# which check_antennas had at 199.2. Each net whose ratio at a macro pin breaks the rule
+# once that metal is added gets a diode beside the pin.
+set inside [dict create]
+set record_lef [string trim $::env(ADDITIONAL_LEFS)]
+set stream [open $record_lef]
+set pin ""
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+  if {[regexp {^\s*ANTENNAMAXAREACAR\s+([0-9.]+)\s+LAYER} $line -> ratio] && $pin ne ""} {
+    dict set inside $pin [expr {max([expr {[dict exists $inside $pin] ? [dict get $inside $pin] : 0.0}], $ratio)}]
+  }
+}
+close $stream
+if {![dict size $inside]} {
+  utl::error FLW 1013 "eco: no ANTENNAMAXAREACAR in $record_lef"
+}
+set weak {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set mterm [[$iterm getMTerm] getName]
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal] && [dict exists $inside $mterm]} {
+      dict set pins "[[$iterm getInst] getName]/$mterm" $iterm
+    }
+  }
+  if {![dict size $pins]} continue
+  sta::redirect_string_begin
+  check_antennas -net [$net getName] -verbose
+  set text [sta::redirect_string_end]
+  set gate ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> gate]} continue
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      set cumulative $ratio
+    } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]
+              && [dict exists $pins $gate] && $required > 0 && $required < 1000} {
+      set mterm [[[dict get $pins $gate] getMTerm] getName]
+      if {$cumulative + [dict get $inside $mterm] > $required} {
+        dict set weak $gate [dict get $pins $gate]
+      }
+    }
+  }
+}
+utl::info FLW 1015 "eco: [dict size $weak] record macro pins short of the antenna rule with the macro's own metal"
+
+if {[dict size $weak]} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  dict for {gate iterm} $weak {
+    incr count
+    set diode [odb::dbInst_create $block $diode_master macro_diode_$count]
+    [$diode findITerm A] connect [$iterm getNet]
+    lassign [pin_center $iterm] x y
+    $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $diode setPlacementStatus PLACED
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 1016 "eco: diode macro_diode_$count at $gate"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    incr rounds
+  }
+}
 check_antennas
 
 # cells added here join the supplies
