@@ -1,26 +1,29 @@
 BANK_VIEWS := $(BANK_BUILD)/views
 BANK_VIEW_CORNERS := slow typ fast
-BANK_VIEW_HOOKS := flow/bank/views.tcl flow/bank/views_check.tcl flow/bank/views_check_lef.tcl
+BANK_VIEW_HOOKS := flow/bank/views.tcl flow/bank/views_bounds.tcl flow/bank/views_check.tcl flow/bank/views_check_lef.tcl \
+  flow/bank/lef_antenna.tcl
+BANK_VIEW_LIBS = $(foreach corner,$(BANK_VIEW_CORNERS),$(1)/jmem_bank_$(corner).lib $(1)/jmem_bank_$(corner)_min.lib)
 
-# bank_views DB, DIR, CLOCK_TREE, SPEF: the abstract and one Liberty view a corner, each
-# corner in a session of its own, on the corner's extracted parasitics where SPEF names them
+# bank_views DB, DIR, CLOCK_TREE, SPEF, ANTENNA: the abstract and a max and a min Liberty
+# view a corner, each corner in a session of its own, on the corner's extracted parasitics
+# where SPEF names them, and with ANTENNA the routed partition's antenna values in the
+# abstract
 # With several corners loaded, every view would get the slow corner's clock-to-output.
-# The views' SDC leaves the clock port without a driving cell, which write_timing_model
-# would otherwise add to every arc.
 define bank_views
 	mkdir -p $(2); \
-	sed -e '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $(BANK_SDC) > $(2)/views.sdc; \
-	grep -q '^set_driving_cell .*all_inputs -no_clocks' $(2)/views.sdc \
-	  || { echo "views: the driving cell of $(BANK_SDC) is not set on all inputs"; exit 1; }; \
 	lef=1; \
 	for corner in $(BANK_VIEW_CORNERS); do \
 	  $(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/bank/views.tcl) RUN_LOG_NAME_STEM=$(notdir $(2))_$$corner \
-	    CORNERS=$$corner VIEWS_DB=$(abspath $(1)) VIEWS_SDC=$(abspath $(2)/views.sdc) \
+	    CORNERS=$$corner VIEWS_DB=$(abspath $(1)) VIEWS_SDC=$(abspath $(BANK_SDC)) \
 	    VIEWS_DIR=$(abspath $(2)) VIEWS_LEF=$$lef VIEWS_CLOCK_TREE=$(3) \
 	    $(if $(4),VIEWS_SPEF=$(abspath $(4))_$$corner.spef) > $(2)/$$corner.log 2>&1 \
 	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	  lef=; \
-	done
+	done; \
+	$(if $(5),ANTENNA_DB=$(abspath $(1)) ANTENNA_LEF=$(abspath $(2))/jmem_bank.lef \
+	  openroad -no_init -exit flow/bank/lef_antenna.tcl > $(2)/lef_antenna.log 2>&1 \
+	  || { tail -20 $(2)/lef_antenna.log; exit 1; }; \
+	grep '^lef-antenna:' $(2)/lef_antenna.log)
 endef
 
 # bank_views_check DB, DIR: the abstract against the placed die and pins, each Liberty
@@ -29,7 +32,7 @@ define bank_views_check
 	status=0; \
 	VIEWS_DB=$(1) VIEWS_LEF=$(2)/jmem_bank.lef VIEWS_DESIGN=jmem_bank \
 	  openroad -no_init -exit flow/bank/views_check_lef.tcl > $(2)/check_lef.log 2>&1 || status=1; \
-	VIEWS_LIBS="$(foreach corner,$(BANK_VIEW_CORNERS),$(2)/jmem_bank_$(corner).lib)" VIEWS_RTL=rtl/jmem_bank.v \
+	VIEWS_LIBS="$(call BANK_VIEW_LIBS,$(2))" VIEWS_RTL=rtl/jmem_bank.v \
 	  VIEWS_DESIGN=jmem_bank sta -no_init -exit flow/bank/views_check.tcl > $(2)/check_lib.log 2>&1 || status=1; \
 	if grep -E '^(Warning|Error)' $(2)/check_lib.log; then echo "views: OpenSTA warns on the views"; status=1; fi; \
 	grep -h -E '^views:|VIEWS FAIL|ERROR|^Error' $(2)/check_lef.log $(2)/check_lib.log; \
@@ -40,7 +43,7 @@ endef
 bank-views: bank-place
 	$(call keyed_stage,$(BANK_BUILD)/views.key,generate_abstract,$(BANK_CONFIG), \
 	  $(BANK_BUILD)/place.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
-	  $(BANK_VIEWS)/jmem_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/jmem_bank_$(corner).lib), \
+	  $(BANK_VIEWS)/jmem_bank.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS)), \
 	  $(call bank_views,$(BANK_EARLY_DB),$(BANK_VIEWS),0))
 	@$(call bank_views_check,$(BANK_EARLY_DB),$(BANK_VIEWS))
 
@@ -93,7 +96,7 @@ BANK_VIEWS_CTS := $(BANK_BUILD)/views_cts
 bank-views-cts: bank-cts
 	$(call keyed_stage,$(BANK_BUILD)/views_cts.key,generate_abstract,$(BANK_CONFIG), \
 	  $(BANK_BUILD)/cts.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
-	  $(BANK_VIEWS_CTS)/jmem_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS_CTS)/jmem_bank_$(corner).lib), \
+	  $(BANK_VIEWS_CTS)/jmem_bank.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS_CTS)), \
 	  $(call bank_views,$(BANK_CTS_DB),$(BANK_VIEWS_CTS),1))
 	@$(call bank_views_check,$(BANK_CTS_DB),$(BANK_VIEWS_CTS))
 
@@ -103,6 +106,6 @@ BANK_VIEWS_FINAL := $(BANK_BUILD)/views_final
 bank-views-final: bank-final
 	$(call keyed_stage,$(BANK_BUILD)/views_final.key,generate_abstract,$(BANK_CONFIG), \
 	  $(BANK_BUILD)/final.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
-	  $(BANK_VIEWS_FINAL)/jmem_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS_FINAL)/jmem_bank_$(corner).lib), \
-	  $(call bank_views,$(BANK_BUILD)/final.odb,$(BANK_VIEWS_FINAL),1,$(BANK_BUILD)/final))
+	  $(BANK_VIEWS_FINAL)/jmem_bank.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS_FINAL)), \
+	  $(call bank_views,$(BANK_BUILD)/final.odb,$(BANK_VIEWS_FINAL),1,$(BANK_BUILD)/final,1))
 	@$(call bank_views_check,$(BANK_BUILD)/final.odb,$(BANK_VIEWS_FINAL))
