@@ -130,34 +130,8 @@ if {[info exists ::env(HANDOFF_SAMPLE)]} {
   close $stream
 }
 
-# slack of the port groups on the functional constraints
-proc group_slack {side ports delay} {
-  set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-}
+# slack at every port, and the constraints as a parent of the view applies them
 if {[info exists ::env(HANDOFF_SDC)]} {
-  set ::clock_tree_built 1
-  source $::env(HANDOFF_SDC)
-  set_propagated_clock [all_clocks]
-  foreach {name} [array names ::clock_arrival::chosen] {
-    set pin $::clock_arrival::chosen($name)
-    lassign [split $name ,] clock
-    puts [format "handoff-check %s ports %s: reference %s %s early %.4f late %.4f" $level $corner $clock \
-      [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-  }
-  set stream [open $::env(HANDOFF_PORTS) w]
-  foreach group {west_inputs east_outputs axi_inputs axi_outputs} {
-    if {![info exists $group]} {
-      fail "$::env(HANDOFF_SDC) defines no $group"
-      continue
-    }
-    set ports [set $group]
-    set side [expr {[string match *_inputs $group] ? "-from" : "-to"}]
-    set setup [group_slack $side $ports max]
-    set hold [group_slack $side $ports min]
-    puts $stream [format "flat %s %s %d %.4f %.4f" $corner $group [llength $ports] $setup $hold]
-    puts [format "handoff-check %s ports %s: %s setup %.3f hold %.3f ns" $level $corner $group $setup $hold]
-  }
-  close $stream
+  source [file dirname [info script]]/ports_flat.tcl
 }
 finish

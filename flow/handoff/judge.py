@@ -31,8 +31,13 @@ for level in levels:
     sessions += [(f"{level}_spef_{corner}", f"handoff-check {level} spef {corner} done", True) for corner in corners]
     sessions += [(f"{level}_sdc_{mode}", f"handoff-check {level} sdc {mode} done", True) for mode in modes]
 sessions.append(("jmem_bank_views_lef", "views: ", False))
-sessions += [(f"flat_{corner}", f"handoff-check jmem spef {corner} done", True) for corner in corners]
-sessions += [(f"model_{corner}", f"handoff-check jmem model {corner} done", True) for corner in corners]
+sessions.append(("min_view", "handoff-check min view done", True))
+for level in levels:
+    for mode in modes:
+        sessions += [(f"ports_flat_{level}_{mode}_{corner}", f"handoff-check {level} spef {corner} done", True)
+                     for corner in corners]
+        sessions += [(f"ports_model_{level}_{mode}_{corner}", f"handoff-check {level} model {mode} {corner} done", True)
+                     for corner in corners]
 
 for name, done, quiet in sessions:
     log = os.path.join(options.check, name + ".log")
@@ -94,7 +99,7 @@ def sha256(path):
 for level in levels:
     folder = os.path.join(options.out, level)
     expected = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_pg.v"]
-    expected += [f"{level}_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]
+    expected += [f"{level}_{corner}{kind}" for corner in corners for kind in (".lib", "_min.lib", ".spef")]
     expected += [f"{level}_{mode}.sdc" for mode in modes]
     for name in expected + ["manifest.json"]:
         if not os.path.isfile(os.path.join(folder, name)):
@@ -121,29 +126,164 @@ for level in levels:
     print(f"check-handoff: {level} manifest of {len(listed)} files, commit {manifest.get('commit', '')[:7]}"
           f"{' (dirty tree)' if manifest.get('tree_dirty') else ''}, sign-off {verdict}")
 
-# port groups: the top's Liberty view in a wrapper against flat timing
-rows = []
-for corner in corners:
-    figures = {}
-    for side in ("flat", "model"):
-        try:
-            with open(os.path.join(options.check, f"{side}_{corner}.ports")) as stream:
-                for line in stream:
-                    _, _, group, ports, setup, hold = line.split()
-                    figures.setdefault(group, {})[side] = (int(ports), float(setup), float(hold))
-        except (OSError, ValueError):
-            fail(f"port comparison at {corner}: no {side} figures")
-    for group, sides in figures.items():
-        if len(sides) == 2:
-            rows.append((corner, group, sides["flat"], sides["model"]))
-if rows:
-    print("check-handoff: port groups, slack in ns, the top's Liberty view against flat timing")
-    print(f"{'corner':6} {'group':13} {'ports':>5} {'setup flat':>10} {'view':>7} {'diff':>7} "
-          f"{'hold flat':>9} {'view':>7} {'diff':>7}  view above flat by 0.05 ns or more")
-    for corner, group, flat, model in rows:
-        above = [check for check, index in (("setup", 1), ("hold", 2)) if model[index] - flat[index] >= 0.05]
-        print(f"{corner:6} {group:13} {flat[0]:5d} {flat[1]:10.3f} {model[1]:7.3f} {model[1] - flat[1]:+7.3f} "
-              f"{flat[2]:9.3f} {model[2]:7.3f} {model[2] - flat[2]:+7.3f}  {' '.join(above)}")
+# ports: each level's Liberty views in a wrapper against flat timing
+groups = {
+    "jmem": [
+        ("west_inputs", "input", r"rec_valid|rec_index\[\d+\]|rec_data\[\d+\]|list_valid|list_data\[\d+\]|aclk_en"),
+        ("west_outputs", "output", r"rec_ready|list_ready"),
+        ("east_inputs", "input", r"nbr_ready"),
+        ("east_outputs", "output", r"nbr_valid|nbr_data\[\d+\]|nbr_slot\[\d+\]|nbr_last|nbr_empty"),
+        ("axi_inputs", "input", r"s_axil_\w+"),
+        ("axi_outputs", "output", r"s_axil_\w+"),
+        ("resets", "input", r"rst_n|aresetn"),
+        ("test_inputs", "input", r"scan_en|test_mode|scan_in\[\d+\]"),
+        ("test_outputs", "output", r"scan_out\[\d+\]"),
+    ],
+    "jmem_bank": [
+        ("request_inputs", "input", r"req_(valid|write|addr|tag|wid|data)(\[\d+\])?"),
+        ("return_outputs", "output", r"ret_(valid|tag|data)(\[\d+\])?"),
+        ("acknowledge_outputs", "output", r"req_credit|wr_done|wr_id\[\d+\]"),
+        ("control_inputs", "input", r"rst_n|blk_time\[\d+\]"),
+        ("test_inputs", "input", r"scan_en|test_mode|scan_in\[\d+\]"),
+        ("test_outputs", "output", r"scan_out\[\d+\]"),
+    ],
+}
+
+# Causes of pessimism found in the paths. A group pessimistic by more than the limit
+# without an entry here is a fault, so that every such group has been read.
+PORT_LOAD_SETUP = ("the max view's clock-to-output table adds the delay of the SDC's port load, which flat timing "
+                   "on the extracted net leaves out, and its arcs start after the earliest clock input")
+DRIVER_SETUP = ("the setup table starts at the pin, and the parent's driver delay into the pin's whole "
+                "capacitance exceeds flat timing's driver delay into the extracted net")
+FIRST_GATE_HOLD = ("the hold check leaves out the driver and wire delay to the first gate and the clock input's "
+                   "spread, both to the safe side")
+SLOW_NET_HOLD = ("the partitions' hold checks hold for the fast transition of the driving cell at their pins, "
+                 "and the top's slow nets to the partitions' scan inputs delay the data in flat timing")
+PIN_LOAD_HOLD = ("the min view's clock-to-output table is moved 20 fF down its load axis, and starts after the "
+                 "latest clock input")
+causes = {
+    ("jmem", "axi_inputs", "setup"): "CRPR: flat credits the clock path through the aclk gate that the reference "
+                                     "register shares with the capturing register, a view cannot",
+    ("jmem", "axi_inputs", "hold"): "CRPR of the clock path through the aclk gate, as for setup",
+    ("jmem", "resets", "setup"): "the view holds both modes' arcs, func holds test_mode low and flat times no "
+                                 "reset through the synchronizer bypass",
+    ("jmem", "resets", "hold"): "both modes' arcs in one view, as for setup",
+    ("jmem", "west_inputs", "setup"): DRIVER_SETUP,
+    ("jmem", "test_inputs", "setup"): DRIVER_SETUP,
+    ("jmem", "west_inputs", "hold"): FIRST_GATE_HOLD,
+    ("jmem", "test_inputs", "hold"): SLOW_NET_HOLD,
+    ("jmem", "east_outputs", "hold"): PIN_LOAD_HOLD,
+    ("jmem", "test_outputs", "hold"): ("the partitions' min views hold the early clock-to-output 20 fF down the load "
+                                       "axis, and the top loads the partitions' scan outputs with long nets (1.06 ns "
+                                       "on a partition's output buffer at the slow corner)"),
+}
+for level, groups_of_level in (("jmem", ("west_outputs", "east_outputs", "axi_outputs", "test_outputs")),
+                               ("jmem_bank", ("return_outputs", "acknowledge_outputs", "test_outputs"))):
+    for group in groups_of_level:
+        causes[(level, group, "setup")] = PORT_LOAD_SETUP
+optimism_limit = 0.010
+pessimism_limit = 0.050
+
+
+def group_of(level, port, direction):
+    for group, side, pattern in groups[level]:
+        if side == direction and re.fullmatch(r"(?:%s)(?:\[\d+\])?" % pattern, port):
+            return group
+    return None
+
+
+def read_ports(name):
+    ports = {}
+    path = os.path.join(options.check, name + ".ports")
+    try:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words and words[0] == "port":
+                    ports[words[1]] = (words[2], words[3], words[4])
+    except (OSError, IndexError):
+        fail(f"{name}: no port slacks ({path})")
+        return None
+    return ports
+
+
+table = {}
+pessimistic = []
+for level in levels:
+    for mode in modes:
+        for corner in corners:
+            flat = read_ports(f"ports_flat_{level}_{mode}_{corner}")
+            model = read_ports(f"ports_model_{level}_{mode}_{corner}")
+            if flat is None or model is None:
+                continue
+            for port in sorted(set(flat) | set(model)):
+                if port not in flat or port not in model:
+                    fail(f"{level} {mode} {corner}: port {port} is {'not ' if port not in model else ''}in the view's "
+                         f"wrapper and {'not ' if port not in flat else ''}in the netlist")
+                    continue
+                direction = flat[port][0]
+                group = group_of(level, port, direction)
+                if group is None:
+                    fail(f"{level}: {direction} {port} belongs to no port group")
+                    continue
+                row = table.setdefault((level, mode, corner, group), {"ports": 0, "setup": [], "hold": []})
+                compared = False
+                for check, index in (("setup", 1), ("hold", 2)):
+                    flat_slack, model_slack = flat[port][index], model[port][index]
+                    if (flat_slack == "-") != (model_slack == "-"):
+                        timed, untimed = ("flat", "from the view") if model_slack == "-" else ("from the view", "flat")
+                        fail(f"{level} {mode} {corner} {group} {port}: {check} is timed {timed}, not {untimed}")
+                        continue
+                    if flat_slack == "-":
+                        continue
+                    compared = True
+                    difference = float(model_slack) - float(flat_slack)
+                    row[check].append((difference, port))
+                row["ports"] += compared
+
+# optimistic ports, the worst few of each group and check by name
+shown = 5
+for (level, mode, corner, group), row in table.items():
+    for check in ("setup", "hold"):
+        optimistic = sorted(((difference, port) for difference, port in row[check] if difference > optimism_limit),
+                            reverse=True)
+        for difference, port in optimistic[:shown]:
+            fail(f"{level} {mode} {corner} {group} {port}: {check} slack from the view "
+                 f"optimistic by {difference:.3f} ns")
+        if len(optimistic) > shown:
+            fail(f"{level} {mode} {corner} {group}: {check} slack from the view optimistic at "
+                 f"{len(optimistic) - shown} more ports")
+
+if table:
+    print("check-handoff: ports, view slack against flat in ns (optimism: view above flat, pessimism: view below)")
+    print(f"{'level':9} {'mode':5} {'corner':6} {'group':19} {'ports':>5} {'setup optimism':>14} {'pessimism':>9} "
+          f"{'hold optimism':>13} {'pessimism':>9}")
+    for (level, mode, corner, group), row in table.items():
+        figures = []
+        for check in ("setup", "hold"):
+            differences = [difference for difference, _ in row[check]]
+            if differences:
+                figures += [f"{max(differences):+.3f}", f"{-min(differences):+.3f}"]
+                worst, port = min(row[check])
+                if -worst > pessimism_limit:
+                    pessimistic.append((level, mode, corner, group, check, -worst, port))
+            else:
+                figures += ["-", "-"]
+        print(f"{level:9} {mode:5} {corner:6} {group:19} {row['ports']:5d} {figures[0]:>14} {figures[1]:>9} "
+              f"{figures[2]:>13} {figures[3]:>9}")
+
+if pessimistic:
+    print(f"check-handoff: views pessimistic by more than {pessimism_limit:.3f} ns")
+    for level, mode, corner, group, check, amount, port in pessimistic:
+        cause = causes.get((level, group, check))
+        if cause is None:
+            fail(f"{level} {mode} {corner} {group}: {check} from the view pessimistic by {amount:.3f} ns ({port}), "
+                 "with no recorded cause")
+        else:
+            print(f"  {level} {mode} {corner} {group}: {check} by {amount:.3f} ns ({port})")
+    print("check-handoff: causes of pessimism")
+    for (level, group, check), cause in causes.items():
+        print(f"  {level} {group} {check}: {cause}")
 
 if faults:
     print(f"check-handoff: {len(faults)} faults")
