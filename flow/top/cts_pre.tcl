@@ -1,3 +1,4 @@
+source $::env(TOP_FLOW)/bank_min_views.tcl
 # partitions and list macros off the tree builder's net
 # The tree builder would put them on a macro tree of their own. The partitions get a
 # branch off the trunk and each list macro joins the leaf net of its capture flops,

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TOP_FLOW)/bank_min_views.tcl
 read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -123,7 +124,7 @@ foreach name [dict keys $leaves] {
 }
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -156,11 +157,17 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # rerouted nets can break the antenna rule again
-for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  incr rounds
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+set left [check_antennas]
+if {$left} {
+  utl::error FLW 1010 "eco: $left antenna violations left after $rounds repair rounds"
+}
 write_db $::env(ECO_OUT)

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TOP_FLOW)/bank_min_views.tcl
 read_db $::env(ECO_SOURCE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -129,11 +130,18 @@ foreach net [$block getNets] {
 utl::info FLW 976 "eco hold: $changed nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
-for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
+# rerouted nets can break the antenna rule again
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  incr rounds
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+set left [check_antennas]
+if {$left} {
+  utl::error FLW 1011 "eco hold: $left antenna violations left after $rounds repair rounds"
+}
 write_db $::env(ECO_DB)

@@ -1,3 +1,4 @@
+source $::env(TOP_FLOW)/bank_min_views.tcl
 source $::env(TOP_FLOW)/plan.tcl
 
 # routing layers and reserve

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TOP_FLOW)/bank_min_views.tcl
 read_db $::env(HOLD_SOURCE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/set_rc.tcl

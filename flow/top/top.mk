@@ -79,14 +79,15 @@ TOP_PNR_VIEWS ?= $(TOP_BANK_VIEWS)
 TOP_BANK_INSERTION ?= slow 1.628 2.149 fast 0.704 0.917
 TOP_BANK_GDS ?= build/jmem_bank/final.gds
 TOP_CPUS ?= 7-14
-TOP_PNR_FILES := $(TOP_PNR_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_PNR_VIEWS)/jmem_bank_$(corner).lib)
+TOP_PNR_FILES := $(TOP_PNR_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_PNR_VIEWS)/jmem_bank_$(corner).lib \
+  $(TOP_PNR_VIEWS)/jmem_bank_$(corner)_min.lib)
 TOP_CTS_SDC := flow/top/flow_cts.sdc
 TOP_PNR = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=8 \
   BANK_VIEWS=$(abspath $(TOP_PNR_VIEWS)) TOP_CTS_SDC=$(abspath $(TOP_CTS_SDC)) \
   TOP_BANK_INSERTION="$(TOP_BANK_INSERTION)"
 TOP_RC := flow/top/set_rc.tcl flow/top/rc.tcl
-TOP_CTS_HOOKS := flow/top/cts_pre.tcl flow/top/cts.tcl flow/top/clock_arrival.tcl flow/top/plan.tcl \
+TOP_CTS_HOOKS := flow/top/cts_pre.tcl flow/top/bank_min_views.tcl flow/top/cts.tcl flow/top/clock_arrival.tcl flow/top/plan.tcl \
   $(TOP_CTS_SDC) flow/top/flow.sdc constraints/jmem_func.sdc $(TOP_RC)
 
 .PHONY: top-cts top-cts-report top-hold top-grt top-route top-eco top-final top-gds top-routed-picture
@@ -120,7 +121,7 @@ TOP_HOLD_SESSIONS := func:fast shift:fast func:slow shift:slow
 top-hold: top-cts
 	@echo "$(TOP_HOLD_MARGIN) $(TOP_HOLD_SESSIONS)" > $(TOP_BUILD)/hold_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/hold.key,cts,$(TOP_CONFIG), \
-	  $(TOP_BUILD)/cts.key flow/top/hold.tcl constraints/jmem_func.sdc constraints/jmem_shift.sdc \
+	  $(TOP_BUILD)/cts.key flow/top/hold.tcl flow/top/bank_min_views.tcl constraints/jmem_func.sdc constraints/jmem_shift.sdc \
 	  $(TOP_BUILD)/hold_args.txt $(TOP_RC), \
 	  $(TOP_BUILD)/hold.odb, \
 	  rm -rf $(TOP_BUILD)/hold; mkdir -p $(TOP_BUILD)/hold; \
@@ -193,21 +194,27 @@ top-route: top-grt
 # the extracted layout to 0.08 ns, which also covers the kit's later Liberty revision
 # (0.1.4), 0.028 ns slower on that path.
 TOP_ECO_HOLD_MARGIN ?= 0.08
+# Setup is repaired to 0.4 ns on the extracted layout. The partitions' views of the
+# never-optimistic kind moved the timing-driven placement, and a top placed on them held
+# only +0.181 ns at the slow corner (a reorder-buffer read select through six buf_1),
+# against +0.371 ns at release 1.0.
+TOP_ECO_SETUP_MARGIN ?= 0.4
 TOP_ECO_HOLD_SESSIONS ?= func:fast shift:fast
 TOP_ECO_ROUTE_PASSES ?= 8
 TOP_FINAL_VIEWS ?= build/jmem_bank/views_final
-TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib)
+TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib \
+  $(TOP_FINAL_VIEWS)/jmem_bank_$(corner)_min.lib)
 top-eco: top-route
-	@echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_SESSIONS) $(TOP_ECO_ROUTE_PASSES)" > $(TOP_BUILD)/eco_args.txt
+	@echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_SESSIONS) $(TOP_ECO_ROUTE_PASSES)" > $(TOP_BUILD)/eco_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/eco.key,route,$(TOP_CONFIG), \
-	  $(TOP_BUILD)/route.key flow/top/eco.tcl flow/top/eco_hold.tcl $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES) \
+	  $(TOP_BUILD)/route.key flow/top/eco.tcl flow/top/eco_hold.tcl flow/top/bank_min_views.tcl $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES) \
 	  $(TOP_BUILD)/eco_args.txt, \
 	  $(TOP_BUILD)/eco.odb, \
 	  rm -rf $(TOP_BUILD)/eco; mkdir -p $(TOP_BUILD)/eco; \
 	  $(TOP_PNR) BANK_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	    ECO_DB=$(abspath $(TOP_BUILD)/route.odb) ECO_SPEF=$(abspath $(TOP_BUILD))/eco/route \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
-	    ECO_OUT=$(abspath $(TOP_BUILD)/eco/eco_0.odb) \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_OUT=$(abspath $(TOP_BUILD)/eco/eco_0.odb) \
 	    > $(TOP_BUILD)/eco/eco_0.log 2>&1 || { tail -20 $(TOP_BUILD)/eco/eco_0.log; exit 1; }; \
 	  step=0; \
 	  for session in $(TOP_ECO_HOLD_SESSIONS); do \
