@@ -51,14 +51,16 @@ instance-counts:
 	done
 
 own-checks: check-scan check-xprop check-xprop-final check-flat-timing check-flat-timing-kit check-clock-tree \
-  check-em check-floorplan-top check-floorplan-bank
+  check-em check-floorplan-top check-floorplan-bank check-antenna-flat
 
 -include ref/ref.mk
 -include model/model.mk
 -include flow/common/common.mk
 -include flow/bank/bank.mk
 -include flow/bank/views.mk
+-include flow/bank/antenna.mk
 -include flow/top/top.mk
 -include checks/checks.mk
+-include checks/antenna/antenna.mk
 -include checks/power/power.mk
 -include flow/handoff/handoff.mk
