@@ -220,8 +220,11 @@ proc views_rewrite {text checks early_arrival clock_nominal early slews} {
       if {$type eq "setup_rising" && $second eq "constraint"} {
         set line "$indent${first}_constraint(views_setup)$rest"
       }
-    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> numbers]} {
+    } elseif {[regexp {^(\s*)index_1\("([^"]*)"\)} $line -> index_indent numbers]} {
       set axis [split [string map {" " ""} $numbers] ,]
+      if {$early && $type eq "rising_edge" && $edge ne ""} {
+        continue
+      }
     } elseif {[regexp {^(\s*)values\("([^"]*)("\);.*)$} $line -> indent numbers tail] && $edge ne ""} {
       set values [split [string map {" " ""} $numbers] ,]
       switch $type {
@@ -230,8 +233,19 @@ proc views_rewrite {text checks early_arrival clock_nominal early slews} {
             utl::error FLW 1004 "views: no clock-to-output path of $pin ($edge)"
           }
           if {$early} {
+            # the load axis gets the point where the table starts to rise, and the
+            # late table's points moved up by the port load beyond it
             set base [expr {[dict get $early_arrival $pin $edge] - $clock_nominal - [views_interpolate $axis $values $capacitance]}]
-            set values [lmap load $axis {format %.5f [expr {[views_interpolate $axis $values \
+            set knee [expr {$capacitance + $::port_load}]
+            set loads [list [expr {min([lindex $axis 0], $knee)}] $knee]
+            foreach load $axis {
+              if {$load > $capacitance} {
+                lappend loads [expr {$load + $::port_load}]
+              }
+            }
+            set loads [lsort -real -unique $loads]
+            lappend out "${indent}index_1(\"[join [lmap load $loads {format %.5f $load}] {, }]\");"
+            set values [lmap load $loads {format %.5f [expr {[views_interpolate $axis $values \
               [expr {max($load - $::port_load, $capacitance)}]] + $base}]}]
           } else {
             set values [lmap entry $values {format %.5f [expr {$entry - $clock_nominal}]}]

@@ -159,8 +159,8 @@ FIRST_GATE_HOLD = ("the hold check leaves out the driver and wire delay to the f
                    "spread, both to the safe side")
 SLOW_NET_HOLD = ("the partitions' hold checks hold for the fast transition of the driving cell at their pins, "
                  "and the top's slow nets to the partitions' scan inputs delay the data in flat timing")
-PIN_LOAD_HOLD = ("the min view's clock-to-output table is moved 20 fF down its load axis, and starts after the "
-                 "latest clock input")
+PIN_LOAD_HOLD = ("the min view's clock-to-output is the early arrival at the pin's own capacitance, after the "
+                 "latest bound of the clock input, and rises only beyond the SDC's port load")
 causes = {
     ("jmem", "axi_inputs", "setup"): "CRPR: flat credits the clock path through the aclk gate that the reference "
                                      "register shares with the capturing register, a view cannot",
@@ -173,8 +173,8 @@ causes = {
     ("jmem", "west_inputs", "hold"): FIRST_GATE_HOLD,
     ("jmem", "test_inputs", "hold"): SLOW_NET_HOLD,
     ("jmem", "east_outputs", "hold"): PIN_LOAD_HOLD,
-    ("jmem", "test_outputs", "hold"): ("the partitions' min views hold the early clock-to-output 20 fF down the load "
-                                       "axis, and the top loads the partitions' scan outputs with long nets (1.06 ns "
+    ("jmem", "test_outputs", "hold"): ("the partitions' min views hold the early clock-to-output at the pin's own "
+                                       "load, and the top loads the partitions' scan outputs with long nets (1.06 ns "
                                        "on a partition's output buffer at the slow corner)"),
 }
 for level, groups_of_level in (("jmem", ("west_outputs", "east_outputs", "axi_outputs", "test_outputs")),
