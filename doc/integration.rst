@@ -366,12 +366,19 @@ of a clock. At ``clk`` the means are 2.960, 1.940 and 1.349 ns (slow, typ,
 fast) and the spread 0.161, 0.112 and 0.079 ns against 0.5 ns. At ``aclk``
 they are 3.285, 2.167 and 1.513 ns with a spread of 0.014 ns or less.
 
-The Liberty views ``jmem_CORNER.lib`` time the same ports from the top's own
-database. Against the flat times, their setup slack differs by -0.20 to +0.19
-ns, and their hold slack is optimistic by up to 0.93 ns at the east outputs
-(slow corner), since a view carries one clock-to-output table for each arc
-(``make check-handoff``). Hold at the ports should be taken from this table or
-from flat timing, not from the views.
+The Liberty views time the same ports from the top's own database. Each
+corner has a max view ``jmem_CORNER.lib`` and a min view
+``jmem_CORNER_min.lib``, which a parent reads as ``read_liberty -max`` and
+``read_liberty -min`` of that corner, applying its own 5% OCV derate to the
+arcs (``flow/handoff/README.rst``). ``make check-handoff`` times every port
+from the views and flat, in both modes and at every corner, and fails if a
+view is optimistic by more than 10 ps. With the views of ``be56dce`` written on
+the release 1.0 databases no port is optimistic, and the views are
+pessimistic by up to 0.29 ns on the AXI4-Lite inputs, where flat timing
+credits the common clock path through the ``aclk`` gate, by up to 1.41 ns on
+the resets in ``func`` mode, since one view serves both modes, and by up to
+0.16 ns elsewhere. Hold and setup at the ports may be taken from the views,
+or from the table above.
 
 
 Resets
