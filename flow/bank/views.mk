@@ -19,8 +19,8 @@ define bank_views
 	    $(if $(4),VIEWS_SPEF=$(abspath $(4))_$$corner.spef) > $(2)/$$corner.log 2>&1 \
 	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	  lef=; \
-	done; \
-	$(if $(5),ANTENNA_DB=$(abspath $(1)) ANTENNA_LEF=$(abspath $(2))/jmem_bank.lef \
+	done$(if $(5),; \
+	ANTENNA_DB=$(abspath $(1)) ANTENNA_LEF=$(abspath $(2))/jmem_bank.lef \
 	  openroad -no_init -exit flow/bank/lef_antenna.tcl > $(2)/lef_antenna.log 2>&1 \
 	  || { tail -20 $(2)/lef_antenna.log; exit 1; }; \
 	grep '^lef-antenna:' $(2)/lef_antenna.log)
