@@ -688,7 +688,10 @@ foreach net_name $nets {
   } elseif {![regexp "($number) mV at (.*)\$" [dict get $drop_text $net_name] -> signoff_mv signoff_at]} {
     failed $net_name "cannot read drop/$net_name of $report_path: '[dict get $drop_text $net_name]'"
   }
-  if {$signoff_mv ne "" && $worst_drop ne "" && abs(1000.0 * $worst_drop - $signoff_mv) > 0.006} {
+  # sign-off prints three digits (9.75 mV, 10.2 mV), so the match is to half its last digit
+  set printed_digits [expr {[string first . $signoff_mv] < 0 ? 0 : [string length $signoff_mv] - [string first . $signoff_mv] - 1}]
+  set match [expr {0.5 * pow(10, -$printed_digits) + 0.001}]
+  if {$signoff_mv ne "" && $worst_drop ne "" && abs(1000.0 * $worst_drop - $signoff_mv) > $match} {
     failed $net_name "worst drop of $voltage_path, [mv $worst_drop] mV, is not sign-off's $signoff_mv mV"
   }
   set level_mv [expr {$worst_drop eq "" ? "" : 1000.0 * $worst_drop}]
