@@ -470,3 +470,43 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck), 0 router
      - 7,218,049 (cells 536,524, macros 6,681,526)
      - `release_1_0 <release_1_0.rst>`_, SIGNOFF PASS (30 passed in ``make signoff``, 31 with the lock in ``--release``)
+   * - jmem
+     - routed top of the development tree on the first min views, flow's final timing
+     - ``make top-gds`` in ``/var/cache/jmem-dev``, flow of ``11fb3c3`` without the ECO setup margin
+     - +0.181
+     - 0
+     - +0.082
+     - 0
+     - 0 router
+     - not measured
+     - `views_antenna <views_antenna.rst>`_, setup short of release 1.0's +0.371, which led to the ECO setup margin of 0.4 ns
+   * - jmem
+     - the same route, ECO with setup to 0.4 ns
+     - ``make top-gds`` in ``/var/cache/jmem-dev``, ``11fb3c3``
+     - +0.453
+     - 0
+     - +0.082
+     - 0
+     - 0 router
+     - not measured
+     - `views_antenna <views_antenna.rst>`_, flat antenna check: no crossing or top-only net over the limit
+   * - jmem_bank
+     - development tree, ECO with diodes at record macro pins, sign-off
+     - ``make bank-gds`` and ``signoff run signoff/jmem_bank.toml`` in ``/var/cache/jmem-dev2``, ``cf7b44b``
+     - +0.104
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout deck)
+     - 1,630,521 die, 56.99% utilization
+     - `views_antenna <views_antenna.rst>`_, SIGNOFF PASS (29 passed), 19,654 cells
+   * - jmem
+     - development tree, top from synthesis on the new views, sign-off
+     - ``make top-gds`` and ``signoff run signoff/jmem.toml`` in ``/var/cache/jmem-dev2``, ``cf7b44b``
+     - +0.376
+     - 0
+     - +0.081
+     - 0
+     - 0 (KLayout deck)
+     - 8,312,507 die, 88.18% utilization
+     - `views_antenna <views_antenna.rst>`_, SIGNOFF PASS (30 passed); flat antenna check fails on one net; shift setup, drop and current density worse than release 1.0
