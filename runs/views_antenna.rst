@@ -19,7 +19,9 @@ Cause
 At release 1.0 the top's Liberty view read 0.189 ns more setup slack than flat
 timing at the east outputs (slow corner) and up to 0.93 ns more hold slack.
 The paths of ``nbr_data[165]`` in both sessions show where the difference
-comes from (slow corner, ``/tmp`` scripts on the release handoff):
+comes from. They are path reports of the release 1.0 handoff at the slow
+corner, from copies of the flat and view sessions of ``make check-handoff``
+at ``89d0080`` with ``report_checks`` added:
 
 .. list-table:: ``nbr_data[165]``, setup, slow corner
    :header-rows: 1
