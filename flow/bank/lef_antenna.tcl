@@ -8,6 +8,10 @@ set out $lef
 if {[info exists ::env(ANTENNA_LEF_OUT)] && $::env(ANTENNA_LEF_OUT) ne ""} {
   set out $::env(ANTENNA_LEF_OUT)
 }
+set repair_out ""
+if {[info exists ::env(ANTENNA_LEF_REPAIR)]} {
+  set repair_out $::env(ANTENNA_LEF_REPAIR)
+}
 
 proc value_of {values args} {
   set keys [lrange $args 0 end-1]
@@ -374,6 +378,8 @@ set drivers_above 0
 set largest [dict create gate {0 -} diff {0 -} metal {0 -} car {0 -}]
 set diff_layers [dict create]
 set statements [dict create]
+set repair_statements [dict create]
+set repair_dropped 0
 set failures {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -448,6 +454,20 @@ foreach bterm [$block getBTerms] {
     }
   }
   dict set statements $name [join $lines \n]
+
+  # check_antennas credits a pin's diffusion from the pin's own layer up, whatever its
+  # LAYER says, so the copy that the top's repair reads leaves out diffusion joined
+  # above the pin layer. A top net is then repaired as if that driver were absent.
+  set pin_number $number([dict get $values pin_layer])
+  set kept {}
+  foreach line $lines {
+    if {[regexp {ANTENNADIFFAREA \S+ LAYER (\S+)} $line -> layer] && $number($layer) > $pin_number} {
+      incr repair_dropped
+      continue
+    }
+    lappend kept $line
+  }
+  dict set repair_statements $name [join $kept \n]
 }
 if {[llength $failures]} {
   foreach failure $failures {
@@ -463,28 +483,39 @@ close $stream
 if {[regexp {ANTENNA[A-Z]+} $text]} {
   utl::error FLW 941 "lef-antenna: $lef already has antenna statements"
 }
-set written {}
-set lines {}
-set pin ""
-foreach line [split $text \n] {
-  if {[regexp {^  PIN (\S+)$} $line -> pin]} {
-  } elseif {$pin ne "" && $line eq "  END $pin"} {
-    if {[dict exists $statements $pin]} {
-      lappend lines [dict get $statements $pin]
-      lappend written $pin
+proc write_annotated {text statements out} {
+  set written {}
+  set lines {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+    } elseif {$pin ne "" && $line eq "  END $pin"} {
+      if {[dict exists $statements $pin]} {
+        if {[dict get $statements $pin] ne ""} {
+          lappend lines [dict get $statements $pin]
+        }
+        lappend written $pin
+      }
+      set pin ""
     }
-    set pin ""
+    lappend lines $line
   }
-  lappend lines $line
+  set missing [lmap name [dict keys $statements] {expr {$name in $written ? [continue] : $name}}]
+  if {[llength $missing]} {
+    utl::error FLW 942 "lef-antenna: the abstract lacks the pins [lrange $missing 0 4] ([llength $missing] in all)"
+  }
+  file mkdir [file dirname $out]
+  set stream [open $out w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
 }
-set missing [lmap name [dict keys $statements] {expr {$name in $written ? [continue] : $name}}]
-if {[llength $missing]} {
-  utl::error FLW 942 "lef-antenna: $lef lacks the pins [lrange $missing 0 4] ([llength $missing] in all)"
+
+write_annotated $text $statements $out
+if {$repair_out ne ""} {
+  write_annotated $text $repair_statements $repair_out
+  puts [format "lef-antenna: %s for the top's repair, %d diffusion statements above the pin layer left out" \
+    $repair_out $repair_dropped]
 }
-file mkdir [file dirname $out]
-set stream [open $out w]
-puts -nonewline $stream [join $lines \n]
-close $stream
 
 set joins {}
 dict for {layer pins} $diff_layers {

@@ -7,7 +7,8 @@ BANK_VIEW_LIBS = $(foreach corner,$(BANK_VIEW_CORNERS),$(1)/jmem_bank_$(corner).
 # bank_views DB, DIR, CLOCK_TREE, SPEF, ANTENNA: the abstract and a max and a min Liberty
 # view a corner, each corner in a session of its own, on the corner's extracted parasitics
 # where SPEF names them, and with ANTENNA the routed partition's antenna values in the
-# abstract
+# abstract. jmem_bank_repair.lef is the abstract that the top's flow reads; with antenna
+# values it lacks the diffusion joined above the pin layer (lef_antenna.tcl).
 # With several corners loaded, every view would get the slow corner's clock-to-output.
 define bank_views
 	mkdir -p $(2); \
@@ -19,11 +20,12 @@ define bank_views
 	    $(if $(4),VIEWS_SPEF=$(abspath $(4))_$$corner.spef) > $(2)/$$corner.log 2>&1 \
 	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	  lef=; \
-	done$(if $(5),; \
-	ANTENNA_DB=$(abspath $(1)) ANTENNA_LEF=$(abspath $(2))/jmem_bank.lef \
+	done; \
+	$(if $(5),ANTENNA_DB=$(abspath $(1)) ANTENNA_LEF=$(abspath $(2))/jmem_bank.lef \
+	  ANTENNA_LEF_REPAIR=$(abspath $(2))/jmem_bank_repair.lef \
 	  openroad -no_init -exit flow/bank/lef_antenna.tcl > $(2)/lef_antenna.log 2>&1 \
 	  || { tail -20 $(2)/lef_antenna.log; exit 1; }; \
-	grep '^lef-antenna:' $(2)/lef_antenna.log)
+	grep '^lef-antenna:' $(2)/lef_antenna.log,cp $(2)/jmem_bank.lef $(2)/jmem_bank_repair.lef)
 endef
 
 # bank_views_check DB, DIR: the abstract against the placed die and pins, each Liberty
@@ -43,7 +45,7 @@ endef
 bank-views: bank-place
 	$(call keyed_stage,$(BANK_BUILD)/views.key,generate_abstract,$(BANK_CONFIG), \
 	  $(BANK_BUILD)/place.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
-	  $(BANK_VIEWS)/jmem_bank.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS)), \
+	  $(BANK_VIEWS)/jmem_bank.lef $(BANK_VIEWS)/jmem_bank_repair.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS)), \
 	  $(call bank_views,$(BANK_EARLY_DB),$(BANK_VIEWS),0))
 	@$(call bank_views_check,$(BANK_EARLY_DB),$(BANK_VIEWS))
 
@@ -96,7 +98,7 @@ BANK_VIEWS_CTS := $(BANK_BUILD)/views_cts
 bank-views-cts: bank-cts
 	$(call keyed_stage,$(BANK_BUILD)/views_cts.key,generate_abstract,$(BANK_CONFIG), \
 	  $(BANK_BUILD)/cts.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
-	  $(BANK_VIEWS_CTS)/jmem_bank.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS_CTS)), \
+	  $(BANK_VIEWS_CTS)/jmem_bank.lef $(BANK_VIEWS_CTS)/jmem_bank_repair.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS_CTS)), \
 	  $(call bank_views,$(BANK_CTS_DB),$(BANK_VIEWS_CTS),1))
 	@$(call bank_views_check,$(BANK_CTS_DB),$(BANK_VIEWS_CTS))
 
@@ -106,6 +108,6 @@ BANK_VIEWS_FINAL := $(BANK_BUILD)/views_final
 bank-views-final: bank-final
 	$(call keyed_stage,$(BANK_BUILD)/views_final.key,generate_abstract,$(BANK_CONFIG), \
 	  $(BANK_BUILD)/final.key $(BANK_SDC) $(BANK_VIEW_HOOKS), \
-	  $(BANK_VIEWS_FINAL)/jmem_bank.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS_FINAL)), \
+	  $(BANK_VIEWS_FINAL)/jmem_bank.lef $(BANK_VIEWS_FINAL)/jmem_bank_repair.lef $(call BANK_VIEW_LIBS,$(BANK_VIEWS_FINAL)), \
 	  $(call bank_views,$(BANK_BUILD)/final.odb,$(BANK_VIEWS_FINAL),1,$(BANK_BUILD)/final,1))
 	@$(call bank_views_check,$(BANK_BUILD)/final.odb,$(BANK_VIEWS_FINAL))

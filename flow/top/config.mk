@@ -13,8 +13,10 @@ export BANK_VIEWS ?= $(TOP_ROOT)/build/jmem_bank/views
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export LIST_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 
+# The partition's abstract for repair, without the diffusion that its outputs join above
+# the pin layer, because check_antennas would credit that from the pin layer up.
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(LIST_SRAM).lef \
-                         $(BANK_VIEWS)/jmem_bank.lef
+                         $(BANK_VIEWS)/jmem_bank_repair.lef
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(LIST_SRAM)_typ_1p20V_25C.lib \
                              $(BANK_VIEWS)/jmem_bank_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(LIST_SRAM)_slow_1p08V_125C.lib \

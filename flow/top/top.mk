@@ -10,7 +10,7 @@ TOP_EARLY_DB ?= $(TOP_BUILD)/synth.v
 # partition's views (TOP_BANK_VIEWS=build/jmem_bank/views).
 TOP_BANK_VIEWS ?= build/jmem_bank/views_final
 TOP_ORFS = $(call orfs_make,$(TOP_WORK),$(TOP_CONFIG)) BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS))
-TOP_BANK_FILES := $(TOP_BANK_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_BANK_VIEWS)/jmem_bank_$(corner).lib)
+TOP_BANK_FILES := $(TOP_BANK_VIEWS)/jmem_bank.lef $(TOP_BANK_VIEWS)/jmem_bank_repair.lef $(foreach corner,slow typ fast,$(TOP_BANK_VIEWS)/jmem_bank_$(corner).lib)
 
 TOP_RTL := design.json $(filter-out rtl/jmem_bank.v rtl/jmem_sram_512x64.v rtl/bank_%,\
   $(call design_files,design.json))
@@ -79,7 +79,7 @@ TOP_PNR_VIEWS ?= $(TOP_BANK_VIEWS)
 TOP_BANK_INSERTION ?= slow 1.628 2.149 fast 0.704 0.917
 TOP_BANK_GDS ?= build/jmem_bank/final.gds
 TOP_CPUS ?= 7-14
-TOP_PNR_FILES := $(TOP_PNR_VIEWS)/jmem_bank.lef $(foreach corner,slow typ fast,$(TOP_PNR_VIEWS)/jmem_bank_$(corner).lib \
+TOP_PNR_FILES := $(TOP_PNR_VIEWS)/jmem_bank.lef $(TOP_PNR_VIEWS)/jmem_bank_repair.lef $(foreach corner,slow typ fast,$(TOP_PNR_VIEWS)/jmem_bank_$(corner).lib \
   $(TOP_PNR_VIEWS)/jmem_bank_$(corner)_min.lib)
 TOP_CTS_SDC := flow/top/flow_cts.sdc
 TOP_PNR = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
