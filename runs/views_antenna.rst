@@ -451,6 +451,15 @@ flow reads a copy of the partition abstract without the diffusion area of
 the outputs whose ``LAYER`` lies above the pin's layer, so that its antenna
 repair holds those nets to the gate limit.
 
+That copy is ``jmem_bank_repair.lef`` (``a211757``), and the top's flow reads
+it from synthesis on. On the same routed DEF, ``check_antennas`` with the
+copy finds exactly this net (cumulative ratio 331.55 on Metal3) and with the
+abstract that the build read finds nothing
+(``runs/views_antenna/repair_lef_probe.txt``, session: ``read_lef`` of the
+flow's tech and cell LEFs, the list macro and the abstract, ``read_def`` of
+``build/jmem/final.def``, ``check_antennas -verbose``). The build that shows
+the repair on a full layout is the release 1.1 build.
+
 .. list-table:: Own checks of the development tree (``make -k own-checks``)
    :header-rows: 1
    :widths: 44 28 28
