@@ -82,6 +82,19 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -spacing [expr {$tm1_pitch / 2.0 - $tm1_width}] -offset $tm1_core_offset -starts_with POWER
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -spacing [expr {$tm2_pitch / 2.0 - $tm2_width}] -offset $tm2_offset -starts_with GROUND
+
+# west channel pair
+# The partition grids' straps in the west channel stop at the band's edges, so the
+# band's west end met them only through the Metal1 rail at each strap's end, and its
+# VSS rails west of the first band strap (x 77.6) were fed from one end. On the routed
+# top of cf7b44b that rail carried 0.28 mA (0.894 of the current density limit) and the
+# worst drop, 10.2 mV, was at the west pins. The pair continues the channel straps
+# across the band, on the same x.
+set channel_vss [expr {2.96 + $tm1_width / 2.0}]
+set channel_vdd [expr {$::plan(west_x) - $::plan(core_x0) - 3.68 - $tm1_width / 2.0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $::plan(core_w) \
+  -spacing [expr {$channel_vdd - $channel_vss - $tm1_width}] -offset $channel_vss \
+  -starts_with GROUND -number_of_straps 1
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

@@ -143,3 +143,23 @@ foreach name {VDD VSS} {
   }
 }
 utl::info FLW 983 "pdn: $stacks rail via stacks removed beside another grid's stack"
+
+# west channel straps across the band
+source $::env(TOP_FLOW)/plan.tcl
+set tm1 [$tech findLayer TopMetal1]
+foreach name {VDD VSS} {
+  set across 0
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
+      if {[$box xMax] > $::plan(west_x) * $dbu} continue
+      if {[$box yMin] < $::plan(band_y0) * $dbu && [$box yMax] > $::plan(band_y1) * $dbu} {
+        incr across
+      }
+    }
+  }
+  if {$across != 1} {
+    utl::error FLW 986 "pdn: $across $name TopMetal1 straps cross the band in the west channel, not 1"
+  }
+}
+utl::info FLW 987 "pdn: the west channel's VDD and VSS straps cross the band"
