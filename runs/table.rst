@@ -510,3 +510,13 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck)
      - 8,312,507 die, 88.18% utilization
      - `views_antenna <views_antenna.rst>`_, SIGNOFF PASS (30 passed); flat antenna check fails on one net; shift setup, drop and current density worse than release 1.0
+   * - jmem
+     - grid rebuilt on the routed development top, A as before and B with the west channel pair; ``signoff run --only power,ir`` (top alone) and ``make check-em``
+     - scratch tree on the ``cf7b44b`` database, pdn scripts of ``a211757`` (A) and ``0676aee`` (B)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+     - `grid_west <grid_west.rst>`_, drop 10.12 (A) and 3.61 mV (B), worst Metal1 line 1.297 (A, 24 over) and 0.551 (B)
