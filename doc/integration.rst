@@ -11,10 +11,10 @@ southwest corner. Signal formats and the behaviour at every port are given in
 `Interface <interface.rst>`_, and the floorplan, clocking and reset design in
 the `specification <plan.rst>`_.
 
-Every measured figure in these notes comes from release 1.0, a ``make
-signoff`` on a clean checkout of commit ``89d0080`` with an empty ``build/``,
-followed by ``make handoff`` and ``make port-times`` on that build. The
-release run is recorded in ``runs/release_1_0.rst``.
+Every measured figure in these notes comes from release 1.1, a ``make
+signoff`` on a clean checkout of commit ``0676aee`` with an empty ``build/``,
+followed by ``make handoff``, ``make check-handoff`` and ``make port-times`` on
+that build. The release run is recorded in ``runs/release_1_1.rst``.
 
 
 Ports and placement
@@ -135,7 +135,7 @@ In ``shift`` mode ``scan_clk`` (40 ns, 25 MHz) enters on ``clk``, with
 The block's clock tree has an insertion delay of at most 5.1 ns from the
 ``clk`` port to any flop or macro, and a skew of at most 0.7 ns, for balancing
 with the neighbors. Flat timing over both levels (``make check-clock-tree``,
-release 1.0) measures it over all 11,753 clock pins, derated.
+release 1.1) measures it over all 11,753 clock pins, derated.
 
 .. list-table:: Clock insertion from the ``clk`` port, flat (ns)
    :header-rows: 1
@@ -147,20 +147,21 @@ release 1.0) measures it over all 11,753 clock pins, derated.
      - Partition registers, latest
      - SRAM macros, earliest to latest
    * - slow
-     - 2.623
+     - 2.676
      - 3.554
-     - 0.654
-     - 3.254
-     - 2.753 to 3.120
+     - 0.596
+     - 3.309
+     - 2.784 to 3.175
    * - fast
-     - 1.179
-     - 1.632
-     - 0.329
-     - 1.447
-     - 1.252 to 1.425
+     - 1.204
+     - 1.624
+     - 0.294
+     - 1.472
+     - 1.276 to 1.469
 
 The latest pin at both corners is a reorder-buffer register
-(``u_rob/g_entry[1].word[110]``) at the band's centre.
+(``u_rob/g_entry[6].word[148]`` at the slow corner, ``u_rob/g_entry[0].word[135]``
+at the fast corner) at the band's centre.
 
 
 Timing at the ports
@@ -171,7 +172,7 @@ neighbours must drive an input, the window in which an output changes, and the
 clock arrival at the group's port registers. All times are in ns from the
 clock edge at the ``clk`` port and are timed flat, on both levels' final
 netlists and SPEF with the ``func`` constraints and 5% OCV (``make
-port-times``, release 1.0). An input must arrive no later than the latest
+port-times``, release 1.1). An input must arrive no later than the latest
 time and must not change before the earliest time. An output's data arrives
 between its earliest and latest time. The register arrivals are the derated
 early and late arrivals at the clock pins of every first register behind an
@@ -194,177 +195,177 @@ input and every last register ahead of an output. The clock gate that takes
    * - west inputs (293 timed)
      - ``clk``
      - slow
-     - 8.132
-     - 2.441
-     - 2.659
-     - 2.939
-     - 3.071
-     - 3.093
+     - 8.247
+     - 2.382
+     - 2.707
+     - 2.992
+     - 3.014
+     - 3.184
    * -
      -
      - typ
-     - 8.352
-     - 1.645
-     - 1.737
-     - 1.920
-     - 2.013
-     - 2.046
+     - 8.399
+     - 1.602
+     - 1.767
+     - 1.952
+     - 1.971
+     - 2.104
    * -
      -
      - fast
-     - 8.435
-     - 1.187
-     - 1.208
-     - 1.335
-     - 1.393
-     - 1.443
+     - 8.452
+     - 1.141
+     - 1.216
+     - 1.344
+     - 1.362
+     - 1.484
    * - ``nbr_ready``
      - ``clk``
      - slow
-     - 9.820
-     - 2.240
-     - 2.742
-     - 3.031
-     - 3.031
-     - 3.031
+     - 9.898
+     - 2.324
+     - 2.796
+     - 3.090
+     - 3.090
+     - 3.090
    * -
      -
      - typ
-     - 9.361
-     - 1.554
-     - 1.808
-     - 1.998
-     - 1.998
-     - 1.998
+     - 9.404
+     - 1.597
+     - 1.834
+     - 2.027
+     - 2.027
+     - 2.027
    * -
      -
      - fast
-     - 9.079
-     - 1.148
-     - 1.270
-     - 1.404
-     - 1.404
-     - 1.404
+     - 9.102
+     - 1.171
+     - 1.284
+     - 1.419
+     - 1.419
+     - 1.419
    * - east outputs (198)
      - ``clk``
      - slow
-     - 6.694
-     - 3.359
-     - 2.725
-     - 3.012
-     - 3.037
-     - 3.071
+     - 6.813
+     - 3.415
+     - 2.776
+     - 3.069
+     - 3.090
+     - 3.110
    * -
      -
      - typ
-     - 4.231
-     - 2.197
-     - 1.803
-     - 1.993
-     - 2.009
-     - 2.028
+     - 4.293
+     - 2.225
+     - 1.822
+     - 2.013
+     - 2.037
+     - 2.053
    * -
      -
      - fast
-     - 2.827
-     - 1.513
-     - 1.256
-     - 1.388
-     - 1.399
-     - 1.414
+     - 2.847
+     - 1.529
+     - 1.271
+     - 1.405
+     - 1.415
+     - 1.429
    * - ``rec_ready``, ``list_ready``
      - ``clk``
      - slow
-     - 4.760
-     - 3.425
-     - 2.659
-     - 2.939
-     - 3.018
-     - 3.097
+     - 4.870
+     - 3.504
+     - 2.725
+     - 3.012
+     - 3.110
+     - 3.209
    * -
      -
      - typ
-     - 3.043
-     - 2.195
-     - 1.737
-     - 1.919
-     - 1.984
-     - 2.048
+     - 3.117
+     - 2.243
+     - 1.778
+     - 1.965
+     - 2.044
+     - 2.123
    * -
      -
      - fast
-     - 2.057
-     - 1.501
-     - 1.208
-     - 1.335
-     - 1.389
-     - 1.443
+     - 2.111
+     - 1.535
+     - 1.238
+     - 1.368
+     - 1.433
+     - 1.499
    * - AXI4-Lite inputs (53 timed)
      - ``aclk``
      - slow
-     - 16.878
-     - 1.495
-     - 3.108
-     - 3.435
-     - 3.450
-     - 3.463
+     - 16.695
+     - 1.399
+     - 2.969
+     - 3.282
+     - 3.291
+     - 3.307
    * -
      -
      - typ
-     - 16.945
-     - 1.080
-     - 2.051
-     - 2.267
-     - 2.276
-     - 2.285
+     - 16.817
+     - 0.999
+     - 1.951
+     - 2.156
+     - 2.163
+     - 2.173
    * -
      -
      - fast
-     - 16.924
-     - 0.799
-     - 1.432
-     - 1.583
-     - 1.589
-     - 1.595
+     - 16.830
+     - 0.734
+     - 1.355
+     - 1.498
+     - 1.502
+     - 1.509
    * - AXI4-Lite outputs (39 timed)
      - ``aclk``
      - slow
-     - 4.660
-     - 3.651
-     - 3.118
-     - 3.446
-     - 3.451
-     - 3.462
+     - 4.469
+     - 3.514
+     - 2.969
+     - 3.282
+     - 3.291
+     - 3.303
    * -
      -
      - typ
-     - 3.022
-     - 2.388
-     - 2.058
-     - 2.274
-     - 2.277
-     - 2.284
+     - 2.878
+     - 2.288
+     - 1.951
+     - 2.156
+     - 2.162
+     - 2.170
    * -
      -
      - fast
-     - 2.069
-     - 1.654
-     - 1.435
-     - 1.587
-     - 1.589
-     - 1.594
+     - 1.954
+     - 1.577
+     - 1.355
+     - 1.498
+     - 1.502
+     - 1.508
 
 The east neighbour's capture registers should be clocked near the east
-outputs' register arrival (3.04 ns late mean at the slow corner, 1.40 ns at
+outputs' register arrival (3.09 ns late mean at the slow corner, 1.42 ns at
 the fast corner), and the west neighbours' launch registers near the west
-inputs' (3.07 ns and 1.39 ns). With those trees, the slow corner leaves the
-east neighbour 8.47 - 0.25 - (6.69 - 3.04) = 4.57 ns for its own path and
+inputs' (3.01 ns and 1.36 ns). With those trees, the slow corner leaves the
+east neighbour 8.47 - 0.25 - (6.81 - 3.09) = 4.50 ns for its own path and
 setup, against the 3.4 ns budget of the specification.
 
 Sign-off measures the same registers against the mean of all port registers
-of a clock. At ``clk`` the means are 2.960, 1.940 and 1.349 ns (slow, typ,
-fast) and the spread 0.161, 0.112 and 0.079 ns against 0.5 ns. At ``aclk``
-they are 3.285, 2.167 and 1.513 ns with a spread of 0.014 ns or less.
+of a clock. At ``clk`` the means are 3.006, 1.965 and 1.364 ns (slow, typ,
+fast) and the spread 0.156, 0.105 and 0.084 ns against 0.5 ns. At ``aclk``
+they are 3.134, 2.059 and 1.430 ns with a spread of 0.016 ns or less.
 
 The Liberty views time the same ports from the top's own database. Each
 corner has a max view ``jmem_CORNER.lib`` and a min view
@@ -372,12 +373,12 @@ corner has a max view ``jmem_CORNER.lib`` and a min view
 ``read_liberty -min`` of that corner, applying its own 5% OCV derate to the
 arcs (``flow/handoff/README.rst``). ``make check-handoff`` times every port
 from the views and flat, in both modes and at every corner, and fails if a
-view is optimistic by more than 10 ps. With the views of ``be56dce`` written on
-the release 1.0 databases no port is optimistic, and the views are
-pessimistic by up to 0.29 ns on the AXI4-Lite inputs, where flat timing
-credits the common clock path through the ``aclk`` gate, by up to 1.41 ns on
-the resets in ``func`` mode, since one view serves both modes, and by up to
-0.16 ns elsewhere. Hold and setup at the ports may be taken from the views,
+view is optimistic by more than 10 ps. On release 1.1 no port is
+optimistic, and the views are pessimistic by up to 0.28 ns on the AXI4-Lite
+inputs, where flat timing credits the common clock path through the ``aclk``
+gate, by up to 1.49 ns on the resets in ``func`` mode, since one view serves
+both modes, by up to 0.35 ns in hold at the test inputs, and by up to 0.14 ns
+elsewhere. Hold and setup at the ports may be taken from the views,
 or from the table above.
 
 
@@ -485,7 +486,7 @@ A test runs as follows.
 Only shift is a timing mode (``shift``, ``scan_clk`` of 40 ns). Capture at
 speed is timed as ``func`` mode. ``make check-scan`` shifts a pseudo-random pattern with one marker bit
 through every chain of the final netlists and compares it at the outputs
-(release 1.0: 10 chains, 3,897 cycles, no mismatch and no unknown bit).
+(release 1.1: 10 chains, 3,897 cycles, no mismatch and no unknown bit).
 
 
 Power
@@ -498,7 +499,7 @@ carries only supply over the block.
 The figures below are static analysis at the peak workload (a sustained
 gather with all four predictors busy while records arrive every cycle), 204.23
 mW at 1.2 V for the block and 43.45 mW for each partition, from the sign-off
-runs of release 1.0 and their report at 1.25 times that power (``make
+runs of release 1.1 and their report at 1.25 times that power (``make
 report-power``, ``build/reports/power/``). Static drop and current are linear
 in the load.
 
@@ -512,29 +513,29 @@ in the load.
      - VSS current, 1.0 / 1.25 (mA)
    * - north, west
      - (886.08, 2,319.36)
-     - 36.32 / 45.40
+     - 39.27 / 49.09
      - (886.08, 2,279.36)
-     - 36.61 / 45.76
+     - 39.37 / 49.22
    * - north, east
      - (2,638.08, 2,319.36)
-     - 36.27 / 45.34
+     - 37.97 / 47.47
      - (2,638.08, 2,279.36)
-     - 35.91 / 44.89
+     - 37.59 / 46.99
    * - south, west
      - (886.08, 79.36)
-     - 36.40 / 45.50
+     - 38.72 / 48.39
      - (886.08, 39.36)
-     - 36.70 / 45.87
+     - 38.91 / 48.63
    * - south, east
      - (2,638.08, 79.36)
-     - 36.31 / 45.38
+     - 37.73 / 47.16
      - (2,638.08, 39.36)
-     - 35.93 / 44.92
+     - 37.26 / 46.58
    * - east
      - (3,504.08, 1,199.36)
-     - 24.90 / 31.13
+     - 16.51 / 20.64
      - (3,504.08, 1,159.36)
-     - 25.03 / 31.29
+     - 17.06 / 21.32
    * - all
      -
      - 170.20 / 212.75
@@ -553,38 +554,39 @@ include the chip's drop up to them.
      - Worst, 1.25 (mV)
      - Limit at 1.25
    * - ``jmem`` VDD
-     - 9.118
-     - 11.397
+     - 4.996
+     - 6.245
      - 24 mV, shared
    * - ``jmem`` VSS
-     - 9.747
-     - 12.184
+     - 5.250
+     - 6.562
      - 24 mV, shared
    * - ``jmem_bank`` VDD
      - 1.070
      - 1.337
      - 24 mV, shared
    * - ``jmem_bank`` VSS
-     - 0.829
-     - 1.036
+     - 0.828
+     - 1.035
      - 24 mV, shared
    * - top at a partition's pins plus that partition's worst, VDD
-     - 3.853 (``u_bank2``)
-     - 4.816
+     - 4.022 (``u_bank2``)
+     - 5.028
      - 24 mV
    * - top at a partition's pins plus that partition's worst, VSS
-     - 3.771 (``u_bank3``)
-     - 4.714
+     - 3.929 (``u_bank2``)
+     - 4.911
      - 24 mV
 
-The worst drop of the top lies at the west edge of the band (x 11 to 14 um),
-farthest from the taps. Each partition draws 36.21 mA a rail at 1.0 times,
-spread over its 23 TopMetal1 straps.
+The worst drop of the top lies in the band, on VSS at the input stage
+(44.8, 1,160.2 um) and on VDD at its centre line near x 535 um. Each partition
+draws 36.21 mA a rail at 1.0 times, spread over its 23 TopMetal1 straps.
 
-Current density at 1.25 times the load is at most 0.751 of 70% of the
-technology LEF's DC limit (top, VDD Metal1 rail at 39.12, 975.24 um) and
-0.485 on VSS. In the partition it is at most 0.310 (VDD) and 0.312 (VSS),
-both on Metal1. The TopMetal2 strap from the east tap carries 0.139 (VDD).
+Current density at 1.25 times the load is at most 0.525 of 70% of the
+technology LEF's DC limit (top, VDD Metal1 rail at 358.01, 1,179.36 um) and
+0.378 on VSS. In the partition it is at most 0.310 (VDD) and 0.312 (VSS),
+both on Metal1. The TopMetal2 metal at the west taps carries at most 0.109
+(VSS).
 
 
 Hand-off views
@@ -640,7 +642,7 @@ Standard-cell Liberty revisions
 The flow and sign-off read the standard-cell Liberty that the flow's IHP
 SG13G2 platform carries (revision 0.1.3). The kit's own library folder holds
 revision 0.1.4, which times some single-strength gates about 0.13 ns slower
-at the slow corner. The block is timed flat on both (release 1.0).
+at the slow corner. The block is timed flat on both (release 1.1).
 
 .. list-table:: Flat timing by Liberty revision (ns)
    :header-rows: 1
@@ -651,18 +653,17 @@ at the slow corner. The block is timed flat on both (release 1.0).
      - ``shift`` setup, slow
      - ``shift`` hold, fast
    * - 0.1.3 (``make check-flat-timing``)
-     - +0.367
+     - +0.366
      - +0.069
-     - +20.103
+     - +20.041
      - +0.069
    * - 0.1.4 (``make check-flat-timing-kit``)
      - +0.211
-     - +0.024
-     - +19.952
-     - +0.023
+     - +0.038
+     - +19.887
+     - +0.038
 
-TNS is 0 in every session. The thinnest hold on 0.1.4 is the input
-``list_data[26]`` to a list macro's input register.
+TNS is 0 in every session.
 
 
 Integration requirements
@@ -696,11 +697,9 @@ The chip must guarantee the following.
 Open items
 ==========
 
-- The Liberty views' hold at the ports is optimistic (see Timing at the
-  ports).
-- Flat clock skew is 0.654 ns against 0.7 ns at the slow corner, and flat
-  fast hold on Liberty 0.1.4 is +0.023 ns. Both are met with thin margins.
-- The top's worst current-density line is a VDD Metal1 rail at 0.751 of the
-  budget, where current passes between the partition's grid and the band's
-  grid.
+- Flat clock skew is 0.596 ns against 0.7 ns at the slow corner, and flat
+  fast hold on Liberty 0.1.4 is +0.038 ns. Both are met with thin margins.
+- The flat antenna check finds one net of the top's own logic at 200.2
+  against 200 (``runs/release_1_1.rst``). No net across the partition edge
+  breaks the rule.
 - Three mutants of the top survive the testbench (``doc/design_review.rst``).

@@ -520,3 +520,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - n/a
      - unchanged
      - `grid_west <grid_west.rst>`_, drop 10.12 (A) and 3.61 mV (B), worst Metal1 line 1.297 (A, 24 over) and 0.551 (B)
+   * - jmem_bank
+     - release 1.1, ``make signoff`` in a clean clone
+     - ``make signoff``, ``0676aee``
+     - +0.104
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout deck)
+     - 1,630,521 die, 56.99% utilization
+     - `release_1_1 <release_1_1.rst>`_, SIGNOFF PASS (30 passed) and ``--release`` PASS; layout identical to the development build of ``cf7b44b``
+   * - jmem
+     - release 1.1, ``make signoff`` in a clean clone
+     - ``make signoff``, ``0676aee``
+     - +0.402
+     - 0
+     - +0.082
+     - 0
+     - 0 (KLayout deck)
+     - 8,312,507 die, 88.18% utilization
+     - `release_1_1 <release_1_1.rst>`_, SIGNOFF PASS (31 passed) and ``--release`` PASS; drop 5.25 mV, current density 0.525; flat antenna check fails on one top-only net (200.2); shift setup 72 ps below release 1.0

@@ -55,9 +55,10 @@ foreach net [$block getNets] {
 utl::info FLW 964 "global route: non-default rule taken off $ndr_nets clock nets"
 
 # diodes at the partition edge
-# The partition's abstract has no antenna values, so a net across its edge can break
-# the rule in the GDS while check_antennas passes. Every partition input and every
-# gate that a partition output drives gets an antenna diode beside it.
+# check_antennas sees of a partition only its abstract's largest gate and diffusion
+# areas, so a net across its edge can break the rule in the GDS while the check passes.
+# Every partition input and every gate that a partition output drives gets an antenna
+# diode beside it, until the flat antenna check shows which can go.
 set dbu $::plan(dbu)
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
