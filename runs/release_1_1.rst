@@ -202,9 +202,26 @@ The net runs from ``place15069`` (``sg13g2_buf_2``) up to Metal5 and down to
 Metal5. ``check_antennas -net u_list_mem/net15067 -verbose`` on the final
 database gives a cumulative ratio of 199.57 at Metal4 against 200, so the
 ECO's final check passed it, while the deck measures 200.2. The two differ by
-0.3% on the same wires. ``flow/top/eco.tcl`` and ``eco_hold.tcl`` now repair to
-a margin of 5% below the rule (``ANTENNA_FIX``). The item stands in
-``signoff/pending`` as the own miss ``check-antenna-flat``.
+0.3% on the same wires.
+
+``repair_antennas -ratio_margin`` does not help here. A first trial on a copy
+of the release build ran the ECO's repair rounds with a margin of 5. The net kept
+199.57 and the flat check failed on it again at 200.2. On that trial's final
+database, ``repair_antennas`` found no violation at margins of 5 and 20, so its
+margin does not reach a cumulative ratio. After the release, both ECO scripts source
+``flow/top/antenna_margin.tcl``, which puts a diode beside every cell input whose
+cumulative ratio comes within 5% of the rule and routes its net again.
+A second trial on a copy of the release build, with the ECO stages run again from the
+release's routed database (``make top-gds``, the hook comment of
+``flow/top/global_route.tcl`` kept at ``0676aee`` so that global and detailed
+routing were reused), added 7 such diodes in the first ECO session and none in
+the hold sessions (``u_list_mem/place15068/A`` at 199.57 among them, the others
+between 191.77 and 195.73). ``make check-antenna-flat`` on that copy then
+passed: ``check-antenna-flat: PASS, 0 markers on 0 nets`` (deck 735 s). The
+flow's own slack moved from +0.402 to +0.390 ns (``func`` setup, slow) and was
+otherwise unchanged. That copy was not signed off.
+The item stands in ``signoff/pending`` as the own miss
+``check-antenna-flat`` until a release carries the fix.
 
 Shift-mode setup
 ================

@@ -540,3 +540,13 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck)
      - 8,312,507 die, 88.18% utilization
      - `release_1_1 <release_1_1.rst>`_, SIGNOFF PASS (31 passed) and ``--release`` PASS; drop 5.25 mV, current density 0.525; flat antenna check fails on one top-only net (200.2); shift setup 72 ps below release 1.0
+   * - jmem
+     - ECO again on a copy of the release 1.1 build, with diodes at cell inputs within 5% of the antenna rule; flat antenna check
+     - ``make top-gds check-antenna-flat`` in ``/var/cache/jmem-dev5``, HEAD after ``ec3a420`` (global route hook as at ``0676aee``)
+     - +0.390 (flow)
+     - 0
+     - +0.082 (flow)
+     - 0
+     - 0 router
+     - not measured
+     - `release_1_1 <release_1_1.rst>`_, 7 margin diodes; ``check-antenna-flat: PASS, 0 markers``; not signed off. A first copy with ``repair_antennas -ratio_margin 5`` kept the net at 200.2

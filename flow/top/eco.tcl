@@ -163,6 +163,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
   incr rounds
 }
+source $::env(TOP_FLOW)/antenna_margin.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
