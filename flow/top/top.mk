@@ -183,9 +183,10 @@ top-route: top-grt
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc)
 
 # timing ECO on the routed layout
-# The first session repairs hold, then setup, at both corners on the flow's SDC. Sessions
-# named in TOP_ECO_HOLD_SESSIONS then repair hold one mode and one corner a session, on
-# the sign-off SDCs. Each session extracts the layout, legalizes new and resized cells,
+# Sessions named in TOP_ECO_SETUP_SESSIONS repair setup first, one mode and one corner a
+# session, on the sign-off SDCs. The next session repairs hold, then setup, at both
+# corners on the flow's SDC. Sessions named in TOP_ECO_HOLD_SESSIONS then repair hold one
+# mode and one corner a session, on the sign-off SDCs. Each session extracts the layout, legalizes new and resized cells,
 # and routes their nets again. These stages time the partitions on their routed views.
 # The hold repair before global routing works on placement parasitics. On be69fbb it
 # left +0.109 ns there, and the extracted top held +0.012 ns on a scan path from u_rec_in
@@ -200,36 +201,59 @@ TOP_ECO_HOLD_MARGIN ?= 0.08
 # against +0.371 ns at release 1.0.
 TOP_ECO_SETUP_MARGIN ?= 0.4
 TOP_ECO_HOLD_SESSIONS ?= func:fast shift:fast
+# Shift-mode setup is repaired first, on the routed layout, one corner a session. The
+# shift SDC gives every port 16 ns of the 40 ns shift clock, so its worst paths end at
+# ports. At the slow corner they are the nbr_data outputs behind the east skid buffer's
+# select registers, through a tree of sg13g2_buf_1 from the placement's design repair.
+# At the fast corner they are the scan inputs into the partitions, whose trunk wires
+# reach the partition pins with 0.6 ns of slew. Neither holds less than 1.2 ns in func
+# mode, so no func repair reaches them, and their delay moved with each placement
+# (release 1.0 held +20.127 ns slow and +22.325 ns fast, release 1.1 +20.055 and
+# +22.225). Each entry is mode:corner:margin. The later sessions repair func setup and
+# hold on the result.
+TOP_ECO_SETUP_SESSIONS ?= shift:slow:20.6 shift:fast:22.6
 TOP_ECO_ROUTE_PASSES ?= 8
 TOP_FINAL_VIEWS ?= build/jmem_bank/views_final
 TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib \
   $(TOP_FINAL_VIEWS)/jmem_bank_$(corner)_min.lib)
 top-eco: top-route
-	@echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_SESSIONS) $(TOP_ECO_ROUTE_PASSES)" > $(TOP_BUILD)/eco_args.txt
+	@echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_SESSIONS) $(TOP_ECO_SETUP_SESSIONS) $(TOP_ECO_ROUTE_PASSES)" > $(TOP_BUILD)/eco_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/eco.key,route,$(TOP_CONFIG), \
-	  $(TOP_BUILD)/route.key flow/top/eco.tcl flow/top/eco_hold.tcl flow/top/antenna_margin.tcl flow/top/bank_min_views.tcl $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES) \
+	  $(TOP_BUILD)/route.key flow/top/eco.tcl flow/top/eco_session.tcl flow/top/antenna_margin.tcl flow/top/bank_min_views.tcl $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES) \
 	  $(TOP_BUILD)/eco_args.txt, \
 	  $(TOP_BUILD)/eco.odb, \
 	  rm -rf $(TOP_BUILD)/eco; mkdir -p $(TOP_BUILD)/eco; \
+	  source=$(abspath $(TOP_BUILD)/route.odb); step=0; \
+	  for session in $(TOP_ECO_SETUP_SESSIONS); do \
+	    IFS=: read mode corner margin <<< "$$session"; \
+	    $(TOP_PNR) BANK_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run RUN_SCRIPT=$(abspath flow/top/eco_session.tcl) \
+	      RUN_LOG_NAME_STEM=eco_setup_$${mode}_$$corner CORNERS=$$corner ECO_REPAIR=setup ECO_MARGIN=$$margin \
+	      ECO_SOURCE_DB=$$source ECO_DB=$(abspath $(TOP_BUILD))/eco/setup_$$step.odb \
+	      ECO_SPEF=$(abspath $(TOP_BUILD))/eco/setup_$$step ECO_SDC=$(abspath constraints/jmem_$$mode.sdc) \
+	      ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
+	      > $(TOP_BUILD)/eco/setup_$$step.log 2>&1 \
+	      || { tail -20 $(TOP_BUILD)/eco/setup_$$step.log; exit 1; }; \
+	    source=$(abspath $(TOP_BUILD))/eco/setup_$$step.odb; step=$$((step + 1)); \
+	  done; \
 	  $(TOP_PNR) BANK_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=eco \
-	    ECO_DB=$(abspath $(TOP_BUILD)/route.odb) ECO_SPEF=$(abspath $(TOP_BUILD))/eco/route \
+	    ECO_DB=$$source ECO_SPEF=$(abspath $(TOP_BUILD))/eco/route \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_OUT=$(abspath $(TOP_BUILD)/eco/eco_0.odb) \
 	    > $(TOP_BUILD)/eco/eco_0.log 2>&1 || { tail -20 $(TOP_BUILD)/eco/eco_0.log; exit 1; }; \
 	  step=0; \
 	  for session in $(TOP_ECO_HOLD_SESSIONS); do \
 	    mode=$${session%:*}; corner=$${session#*:}; \
-	    $(TOP_PNR) BANK_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run RUN_SCRIPT=$(abspath flow/top/eco_hold.tcl) \
-	      RUN_LOG_NAME_STEM=eco_hold_$${mode}_$$corner CORNERS=$$corner \
+	    $(TOP_PNR) BANK_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run RUN_SCRIPT=$(abspath flow/top/eco_session.tcl) \
+	      RUN_LOG_NAME_STEM=eco_hold_$${mode}_$$corner CORNERS=$$corner ECO_REPAIR=hold ECO_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	      ECO_SOURCE_DB=$(abspath $(TOP_BUILD))/eco/eco_$$step.odb ECO_DB=$(abspath $(TOP_BUILD))/eco/eco_$$((step + 1)).odb \
 	      ECO_SPEF=$(abspath $(TOP_BUILD))/eco/hold_$$step ECO_SDC=$(abspath constraints/jmem_$$mode.sdc) \
-	      ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
+	      ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
 	      > $(TOP_BUILD)/eco/eco_$$((step + 1)).log 2>&1 \
 	      || { tail -20 $(TOP_BUILD)/eco/eco_$$((step + 1)).log; exit 1; }; \
 	    step=$$((step + 1)); \
 	  done; \
 	  cp $(TOP_BUILD)/eco/eco_$$step.odb $(TOP_BUILD)/eco.odb)
-	grep -h -E 'FLW-097[0-6]|worst slack|RSZ-00(32|40|51)' $(TOP_BUILD)/eco/eco_*.log
+	grep -h -E 'FLW-097[0-6]|FLW-1020|worst slack|RSZ-00(32|40|51)' $(TOP_BUILD)/eco/setup_*.log $(TOP_BUILD)/eco/eco_*.log
 
 # the flow's final report and netlist, extraction by corner, then timing of both modes,
 # each corner in a session of its own

@@ -4,13 +4,18 @@ source $::env(TOP_FLOW)/bank_min_views.tcl
 read_db $::env(ECO_SOURCE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# One corner and one mode a session, as sign-off times them. With both corners loaded,
-# aclk takes the slow corner's latency up to its gate at the fast corner too, and the
-# flow's own SDC leaves hold between clk and aclk out for that reason.
+# One repair (hold or setup), one mode and one corner a session, as sign-off times them.
+# With both corners loaded, aclk takes the slow corner's latency up to its gate at the fast
+# corner too, and the flow's own SDC leaves hold between clk and aclk out for that reason.
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
-  utl::error FLW 972 "eco hold: one corner a session, not $corner"
+  utl::error FLW 972 "eco: one corner a session, not $corner"
 }
+set repair $::env(ECO_REPAIR)
+if {$repair ni {hold setup}} {
+  utl::error FLW 1019 "eco: repair hold or setup, not $repair"
+}
+set margin $::env(ECO_MARGIN)
 set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 
 # Extraction orders every wire into paths from the driver, and the detailed router misreads
@@ -37,7 +42,7 @@ set stream [open $nominal]
 set text [read $stream]
 close $stream
 if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-  utl::error FLW 973 "eco hold: no C_UNIT line in $nominal"
+  utl::error FLW 973 "eco: no C_UNIT line in $nominal"
 }
 set stream [open $::env(ECO_SPEF)_$corner.spef w]
 puts -nonewline $stream $scaled
@@ -59,12 +64,13 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
-utl::info FLW 974 [format "eco hold: %s %s before, setup %.3f ns, hold %.3f ns" \
-  [file rootname [file tail $::env(ECO_SDC)]] $corner $setup_before $hold_before]
+set mode [file rootname [file tail $::env(ECO_SDC)]]
+utl::info FLW 974 [format "eco %s: %s %s before, setup %.3f ns, hold %.3f ns" \
+  $repair $mode $corner $setup_before $hold_before]
 
-if {$hold_before >= $::env(ECO_HOLD_MARGIN)} {
+if {[dict get [list hold $hold_before setup $setup_before] $repair] >= $margin} {
   write_db $::env(ECO_DB)
-  utl::info FLW 975 "eco hold: nothing to repair"
+  utl::info FLW 975 "eco $repair: nothing to repair"
   exit
 }
 
@@ -90,7 +96,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# hold repair, new cells legalized around the locked rest
+# the repair, new and resized cells legalized around the locked rest
 global_route -start_incremental
 # Only the fill cells make room for the repair. remove_fillers takes the decap cells
 # too, and the fill placed after the repair has none.
@@ -99,7 +105,17 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# The setup repair's buffer removal ended the session with a segmentation fault
+# (Resizer::stitchTrees under UnbufferMove, at iteration 100 of the shift-mode session on
+# the layout of release 1.1), so that move is left out; sizing, pin swaps, buffering,
+# cloning and load splitting stay.
+if {$repair eq "setup"} {
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -verbose
+} else {
+  repair_timing -hold -hold_margin $margin -verbose
+}
+utl::info FLW 1020 [format "eco %s: %s %s after, setup %.3f ns, hold %.3f ns (placement parasitics on new nets)" \
+  $repair $mode $corner [worst_slack -max] [worst_slack -min]]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -127,14 +143,14 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-utl::info FLW 976 "eco hold: $changed nets to route again"
+utl::info FLW 976 "eco $repair: $changed nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_${repair}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 # rerouted nets can break the antenna rule again
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_${repair}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
   incr rounds
 }
 source $::env(TOP_FLOW)/antenna_margin.tcl
@@ -143,6 +159,6 @@ global_connect
 check_placement -verbose
 set left [check_antennas]
 if {$left} {
-  utl::error FLW 1011 "eco hold: $left antenna violations left after $rounds repair rounds"
+  utl::error FLW 1011 "eco $repair: $left antenna violations left after $rounds repair rounds"
 }
 write_db $::env(ECO_DB)
