@@ -201,17 +201,18 @@ TOP_ECO_HOLD_MARGIN ?= 0.08
 # against +0.371 ns at release 1.0.
 TOP_ECO_SETUP_MARGIN ?= 0.4
 TOP_ECO_HOLD_SESSIONS ?= func:fast shift:fast
-# Shift-mode setup is repaired first, on the routed layout, one corner a session. The
-# shift SDC gives every port 16 ns of the 40 ns shift clock, so its worst paths end at
-# ports. At the slow corner they are the nbr_data outputs behind the east skid buffer's
-# select registers, through a tree of sg13g2_buf_1 from the placement's design repair.
-# At the fast corner they are the scan inputs into the partitions, whose trunk wires
-# reach the partition pins with 0.6 ns of slew. Neither holds less than 1.2 ns in func
-# mode, so no func repair reaches them, and their delay moved with each placement
-# (release 1.0 held +20.127 ns slow and +22.325 ns fast, release 1.1 +20.055 and
-# +22.225). Each entry is mode:corner:margin. The later sessions repair func setup and
-# hold on the result.
-TOP_ECO_SETUP_SESSIONS ?= shift:slow:20.6 shift:fast:22.6
+# Shift-mode setup is repaired first, on the routed layout, in a session of its own. The
+# shift SDC gives every port 16 ns of the 40 ns shift clock, so the worst paths at the
+# slow corner are the nbr_data outputs behind the east skid buffer's select registers,
+# through a tree of sg13g2_buf_1 from the placement's design repair. That tree holds
+# about 1.2 ns in func mode, so no func repair reaches it, and its delay moved with each
+# placement (release 1.0 +20.127 ns, release 1.1 +20.055). Each entry is
+# mode:corner:margin. At the fast corner the worst shift paths are the partitions' scan
+# inputs, where the partition's present view sets 0.21 ns more setup than release 1.0's
+# view did. A fast-corner session stopped with RSZ-0074 (no global route to five of the
+# six pins of a select-tree net) and, until then, had taken those paths from 22.201 to
+# 22.252 ns by sizing alone, so none runs there.
+TOP_ECO_SETUP_SESSIONS ?= shift:slow:20.6
 TOP_ECO_ROUTE_PASSES ?= 8
 TOP_FINAL_VIEWS ?= build/jmem_bank/views_final
 TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib \
