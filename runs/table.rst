@@ -550,3 +550,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 router
      - not measured
      - `release_1_1 <release_1_1.rst>`_, 7 margin diodes; ``check-antenna-flat: PASS, 0 markers``; not signed off. A first copy with ``repair_antennas -ratio_margin 5`` kept the net at 200.2
+   * - jmem
+     - ECO again on a copy of the release 1.1 build, shift-mode setup session at the slow corner (trial 1)
+     - ``make top-gds``, ``signoff --only timing`` in ``/var/cache/jmem-dev6``, ``f6c2762``
+     - +0.401
+     - 0
+     - +0.081
+     - 0
+     - 0 router
+     - not measured
+     - `shift_setup <shift_setup.rst>`_, 34 cells sized up; shift setup +20.223 / +21.551 / +22.197; a fast-corner session stopped with RSZ-0074
+   * - jmem
+     - as trial 1, with a buffer halfway along each scan trunk net over 0.4 ns of slew (trial 2)
+     - ``make top-gds``, ``signoff --only timing``, ``check-flat-timing`` in ``/var/cache/jmem-dev6``, ``fe4ed3f``
+     - +0.443
+     - 0
+     - +0.081
+     - 0
+     - 0 router
+     - not measured
+     - `shift_setup <shift_setup.rst>`_, 10 trunk buffers; shift setup +20.222 / +21.565 / +22.242; flat shift +20.268 / +22.330 (0.1.3)

@@ -1,0 +1,149 @@
+================================
+Shift-mode setup at the top
+================================
+
+Release 1.1 held 72, 41 and 100 ps less shift-mode setup at the top than
+release 1.0 (slow, typical and fast corners). The shift SDC gives every port
+16 ns of the 40 ns shift clock, so the worst shift paths end at ports, and no
+repair acted on them because the same paths hold over 1.2 ns in ``func``
+mode. This record covers the two causes and the ECO fixes that followed.
+
+Causes
+======
+
+Slow and typical corners
+   The worst paths run from a select register of the east skid buffer
+   (``u_out/ready_q`` at release 1.0, ``u_out/shown`` at release 1.1, each an
+   ``sg13g2_sdfrbpq_1`` with 80 fF of load) through the select logic and four
+   ``sg13g2_buf_1`` stages of the placement's design repair (0.42 to 0.48 ns
+   each) to the ``nbr_data`` multiplexers. Their delay changes with each
+   placement. The data path took 3.711 ns at release 1.0 and 3.768 ns at
+   release 1.1, and the launch clock arrived at 3.031 and 3.088 ns.
+
+Fast corner
+   The worst paths are the scan inputs of the partitions. Each scan input
+   trunk buffer sits at the band's west end and drives its partition pin up to
+   2.7 mm away with no buffer between, so the slew at the pin reached
+   1.16 ns at the slow corner. At the fast corner, release 1.0's partition view
+   gave ``u_bank1/scan_in[0]`` a setup time of -0.127 ns. The present view, which
+   is never optimistic, gives +0.082 ns at 0.59 ns of slew. The loss at this
+   corner therefore came from the view, and flat timing at the fast corner
+   improved over the same releases (+22.245 to +22.299 ns on the 0.1.3
+   Liberty).
+
+From the sign-off reports of both releases (``shift``, ``setup.rpt``)::
+
+  1.0 slow  u_out/ready_q -> nbr_data[165]                 20.1273
+  1.1 slow  u_out/shown   -> nbr_data[133]                 20.0551
+  1.0 fast  scan_in[4]    -> u_bank1  library setup time  +0.1266   22.3280
+  1.1 fast  scan_in[4]    -> u_bank1  library setup time  -0.0820   22.2248
+
+Fixes
+=====
+
+* ``flow/top/eco_session.tcl`` replaces ``eco_hold.tcl`` and runs one setup
+  or hold repair for one mode and one corner. ``TOP_ECO_SETUP_SESSIONS``
+  names setup sessions that run on the routed layout before the func
+  session. Release 1.2 runs one, ``shift:slow:20.6``.
+* The setup repair leaves out buffer removal. In the first trial it ended the
+  session with a segmentation fault in ``Resizer::stitchTrees`` under
+  ``UnbufferMove`` at iteration 100.
+* A second session at the fast corner (``shift:fast:22.6``) stopped with
+  ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  'u_out/place14998/X' ... found route to 1 pins, expected 6``. It stopped the
+  same way when run alone on the routed database. Before it stopped, sizing
+  had taken the scan inputs from 22.201 to 22.252 ns, so no fast session runs.
+* ``flow/top/eco.tcl`` puts an ``sg13g2_buf_8`` halfway along each scan trunk
+  net whose loads see over 0.4 ns of slew at the slow corner.
+
+Trials
+======
+
+Each trial reran the ECO and the final stages on a copy of the release 1.1
+build with the antenna margin ECO (``d0c6d30``), routing kept, in
+``/var/cache/jmem-dev6``. It was then timed with ``signoff run
+signoff/jmem.toml --only timing``. Neither trial was signed off in full.
+
+Trial 1 (``f6c2762``, the slow session alone): the session resized 34 cells up
+and moved the shift slack from 20.053 to 20.456 ns before routing. After the
+func session its hold repair, the routed worst slow path became ``rst_n`` into
+``u_list_mem/list_ready`` at 20.223 ns. The fast corner lost another 28 ps,
+because the session sized ``trunk_scan_in_4`` from ``buf_8`` to ``buf_16`` and
+the net was routed again with more delay (0.359 ns of wire against 0.311).
+
+Trial 2 (``fe4ed3f``, with the trunk buffers): the ECO put 10 buffers on the
+scan trunk nets (9 scan inputs and ``scan_out[0]``, whose trunk also feeds
+four gates of the pending-write table 1.5 mm away). At the fast corner the path
+into ``u_bank1/scan_in[0]`` now reads 0.357 ns from the trunk buffer to the pin
+in two stages, and a setup time of 0.034 ns in place of 0.097 ns.
+
+.. list-table:: Top sign-off WNS (ns), ``signoff --only timing``
+   :header-rows: 1
+
+   * - Mode, check
+     - Release 1.0
+     - Release 1.1
+     - Trial 1
+     - Trial 2
+   * - ``func`` setup slow / typ / fast
+     - +0.371 / +2.115 / +2.819
+     - +0.402 / +2.136 / +2.820
+     - +0.401 / +2.135 / +2.820
+     - +0.443 / +2.131 / +2.817
+   * - ``func`` hold slow / typ / fast
+     - +0.275 / +0.159 / +0.081
+     - +0.266 / +0.156 / +0.082
+     - +0.266 / +0.157 / +0.081
+     - +0.266 / +0.157 / +0.081
+   * - ``shift`` setup slow / typ / fast
+     - +20.127 / +21.538 / +22.325
+     - +20.055 / +21.497 / +22.225
+     - +20.223 / +21.551 / +22.197
+     - +20.222 / +21.565 / +22.242
+
+Trial 2's worst shift paths are ``rst_n`` into ``u_list_mem/list_ready`` at
+the slow corner (20.222 ns) and ``scan_in[4]`` into ``u_bank1`` at the typical
+and fast corners (21.565 and 22.242 ns).
+
+Flat timing of trial 2 (``make check-flat-timing`` and
+``check-flat-timing-kit`` on its sign-off netlist and parasitics, with the
+release 1.1 partition, whose layout is unchanged), against release 1.0:
+
+.. list-table:: Flat WNS (ns)
+   :header-rows: 1
+
+   * - Liberty, mode, corner
+     - Release 1.0
+     - Trial 2
+   * - 0.1.3 ``func`` setup slow / fast
+     - +0.367 / +2.845
+     - +0.366 / +2.854
+   * - 0.1.3 hold slow / fast
+     - +0.251 / +0.069
+     - +0.251 / +0.069
+   * - 0.1.3 ``shift`` setup slow / fast
+     - +20.103 / +22.245
+     - +20.268 / +22.330
+   * - 0.1.4 ``func`` setup slow / fast
+     - +0.211 / +2.803
+     - +0.211 / +2.810
+   * - 0.1.4 hold slow / fast
+     - +0.214 / +0.024
+     - +0.214 / +0.038
+   * - 0.1.4 ``shift`` setup slow / fast
+     - +19.952 / +22.195
+     - +20.170 / +22.294
+
+Open
+====
+
+At the fast corner the top's shift setup stays 83 ps below release 1.0's. On
+its worst path the partition view's setup time at ``scan_in[0]`` moved by
+0.161 ns (-0.127 ns in release 1.0's view, +0.034 ns now), and the rest of the
+path gained 0.075 ns. Release 1.0's view had one setup value for any
+transition at the pin, and its test inputs were judged up to 0.083 ns
+optimistic in setup (``runs/views_antenna.rst``). Flat timing, which reads the partition's own
+netlist and parasitics in place of the view, holds 22.330 ns on that corner,
+above release 1.0's 22.245. No further fix was tried: the two stages of the
+trunk still take 0.357 ns, and the fast-corner repair session stops with
+``RSZ-0074``.
