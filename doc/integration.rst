@@ -11,10 +11,10 @@ southwest corner. Signal formats and the behaviour at every port are given in
 `Interface <interface.rst>`_, and the floorplan, clocking and reset design in
 the `specification <plan.rst>`_.
 
-Every measured figure in these notes comes from release 1.1, a ``make
-signoff`` on a clean checkout of commit ``0676aee`` with an empty ``build/``,
+Every measured figure in these notes comes from release 1.2, a ``make
+signoff`` on a clean checkout of commit ``38b1f27`` with an empty ``build/``,
 followed by ``make handoff``, ``make check-handoff`` and ``make port-times`` on
-that build. The release run is recorded in ``runs/release_1_1.rst``.
+that build. The release run is recorded in ``runs/release_1_2.rst``.
 
 
 Ports and placement
@@ -135,7 +135,7 @@ In ``shift`` mode ``scan_clk`` (40 ns, 25 MHz) enters on ``clk``, with
 The block's clock tree has an insertion delay of at most 5.1 ns from the
 ``clk`` port to any flop or macro, and a skew of at most 0.7 ns, for balancing
 with the neighbors. Flat timing over both levels (``make check-clock-tree``,
-release 1.1) measures it over all 11,753 clock pins, derated.
+release 1.2) measures it over all 11,753 clock pins, derated.
 
 .. list-table:: Clock insertion from the ``clk`` port, flat (ns)
    :header-rows: 1
@@ -147,17 +147,17 @@ release 1.1) measures it over all 11,753 clock pins, derated.
      - Partition registers, latest
      - SRAM macros, earliest to latest
    * - slow
-     - 2.676
-     - 3.554
-     - 0.596
-     - 3.309
-     - 2.784 to 3.175
+     - 2.665
+     - 3.611
+     - 0.666
+     - 3.297
+     - 2.798 to 3.194
    * - fast
-     - 1.204
-     - 1.624
-     - 0.294
-     - 1.472
-     - 1.276 to 1.469
+     - 1.199
+     - 1.651
+     - 0.326
+     - 1.467
+     - 1.272 to 1.490
 
 The latest pin at both corners is a reorder-buffer register
 (``u_rob/g_entry[6].word[148]`` at the slow corner, ``u_rob/g_entry[0].word[135]``
@@ -172,7 +172,7 @@ neighbours must drive an input, the window in which an output changes, and the
 clock arrival at the group's port registers. All times are in ns from the
 clock edge at the ``clk`` port and are timed flat, on both levels' final
 netlists and SPEF with the ``func`` constraints and 5% OCV (``make
-port-times``, release 1.1). An input must arrive no later than the latest
+port-times``, release 1.2). An input must arrive no later than the latest
 time and must not change before the earliest time. An output's data arrives
 between its earliest and latest time. The register arrivals are the derated
 early and late arrivals at the clock pins of every first register behind an
@@ -195,177 +195,177 @@ input and every last register ahead of an output. The clock gate that takes
    * - west inputs (293 timed)
      - ``clk``
      - slow
-     - 8.247
-     - 2.382
-     - 2.707
-     - 2.992
-     - 3.014
-     - 3.184
+     - 8.275
+     - 2.396
+     - 2.736
+     - 3.024
+     - 3.046
+     - 3.218
    * -
      -
      - typ
-     - 8.399
-     - 1.602
-     - 1.767
-     - 1.952
-     - 1.971
-     - 2.104
+     - 8.422
+     - 1.619
+     - 1.791
+     - 1.980
+     - 1.998
+     - 2.133
    * -
      -
      - fast
-     - 8.452
-     - 1.141
-     - 1.216
-     - 1.344
-     - 1.362
-     - 1.484
+     - 8.470
+     - 1.154
+     - 1.234
+     - 1.364
+     - 1.382
+     - 1.506
    * - ``nbr_ready``
      - ``clk``
      - slow
-     - 9.898
-     - 2.324
-     - 2.796
-     - 3.090
-     - 3.090
-     - 3.090
+     - 9.930
+     - 2.358
+     - 2.827
+     - 3.124
+     - 3.124
+     - 3.124
    * -
      -
      - typ
-     - 9.404
-     - 1.597
-     - 1.834
-     - 2.027
-     - 2.027
-     - 2.027
+     - 9.430
+     - 1.625
+     - 1.860
+     - 2.055
+     - 2.055
+     - 2.055
    * -
      -
      - fast
-     - 9.102
-     - 1.171
-     - 1.284
-     - 1.419
-     - 1.419
-     - 1.419
+     - 9.124
+     - 1.192
+     - 1.303
+     - 1.440
+     - 1.440
+     - 1.440
    * - east outputs (198)
      - ``clk``
      - slow
-     - 6.813
-     - 3.415
-     - 2.776
-     - 3.069
-     - 3.090
-     - 3.110
+     - 6.301
+     - 3.445
+     - 2.807
+     - 3.103
+     - 3.124
+     - 3.144
    * -
      -
      - typ
-     - 4.293
-     - 2.225
-     - 1.822
-     - 2.013
-     - 2.037
-     - 2.053
+     - 4.054
+     - 2.250
+     - 1.847
+     - 2.042
+     - 2.065
+     - 2.082
    * -
      -
      - fast
-     - 2.847
-     - 1.529
-     - 1.271
-     - 1.405
-     - 1.415
-     - 1.429
+     - 2.818
+     - 1.548
+     - 1.290
+     - 1.426
+     - 1.437
+     - 1.450
    * - ``rec_ready``, ``list_ready``
      - ``clk``
      - slow
-     - 4.870
-     - 3.504
-     - 2.725
-     - 3.012
-     - 3.110
-     - 3.209
+     - 4.903
+     - 3.514
+     - 2.752
+     - 3.042
+     - 3.142
+     - 3.243
    * -
      -
      - typ
-     - 3.117
-     - 2.243
-     - 1.778
-     - 1.965
-     - 2.044
-     - 2.123
+     - 3.145
+     - 2.256
+     - 1.801
+     - 1.991
+     - 2.071
+     - 2.152
    * -
      -
      - fast
-     - 2.111
-     - 1.535
-     - 1.238
-     - 1.368
-     - 1.433
-     - 1.499
+     - 2.132
+     - 1.547
+     - 1.255
+     - 1.388
+     - 1.454
+     - 1.520
    * - AXI4-Lite inputs (53 timed)
      - ``aclk``
      - slow
-     - 16.695
-     - 1.399
-     - 2.969
-     - 3.282
-     - 3.291
-     - 3.307
+     - 17.209
+     - 1.675
+     - 2.997
+     - 3.313
+     - 3.322
+     - 3.338
    * -
      -
      - typ
-     - 16.817
-     - 0.999
-     - 1.951
-     - 2.156
-     - 2.163
-     - 2.173
+     - 17.151
+     - 1.183
+     - 1.975
+     - 2.183
+     - 2.189
+     - 2.199
    * -
      -
      - fast
-     - 16.830
-     - 0.734
-     - 1.355
-     - 1.498
-     - 1.502
-     - 1.509
+     - 17.062
+     - 0.862
+     - 1.373
+     - 1.518
+     - 1.522
+     - 1.529
    * - AXI4-Lite outputs (39 timed)
      - ``aclk``
      - slow
-     - 4.469
-     - 3.514
-     - 2.969
-     - 3.282
-     - 3.291
-     - 3.303
+     - 4.496
+     - 3.541
+     - 2.997
+     - 3.313
+     - 3.322
+     - 3.335
    * -
      -
      - typ
-     - 2.878
-     - 2.288
-     - 1.951
-     - 2.156
-     - 2.162
-     - 2.170
+     - 2.903
+     - 2.312
+     - 1.975
+     - 2.183
+     - 2.189
+     - 2.197
    * -
      -
      - fast
-     - 1.954
-     - 1.577
-     - 1.355
-     - 1.498
-     - 1.502
-     - 1.508
+     - 1.973
+     - 1.595
+     - 1.373
+     - 1.518
+     - 1.522
+     - 1.528
 
 The east neighbour's capture registers should be clocked near the east
-outputs' register arrival (3.09 ns late mean at the slow corner, 1.42 ns at
+outputs' register arrival (3.12 ns late mean at the slow corner, 1.44 ns at
 the fast corner), and the west neighbours' launch registers near the west
-inputs' (3.01 ns and 1.36 ns). With those trees, the slow corner leaves the
-east neighbour 8.47 - 0.25 - (6.81 - 3.09) = 4.50 ns for its own path and
+inputs' (3.05 ns and 1.38 ns). With those trees, the slow corner leaves the
+east neighbour 8.47 - 0.25 - (6.30 - 3.12) = 5.04 ns for its own path and
 setup, against the 3.4 ns budget of the specification.
 
 Sign-off measures the same registers against the mean of all port registers
-of a clock. At ``clk`` the means are 3.006, 1.965 and 1.364 ns (slow, typ,
-fast) and the spread 0.156, 0.105 and 0.084 ns against 0.5 ns. At ``aclk``
-they are 3.134, 2.059 and 1.430 ns with a spread of 0.016 ns or less.
+of a clock. At ``clk`` the means are 3.038, 1.991 and 1.384 ns (slow, typ,
+fast) and the spread 0.158, 0.106 and 0.085 ns against 0.5 ns. At ``aclk``
+they are 3.163, 2.084 and 1.449 ns with a spread of 0.016 ns or less.
 
 The Liberty views time the same ports from the top's own database. Each
 corner has a max view ``jmem_CORNER.lib`` and a min view
@@ -373,11 +373,11 @@ corner has a max view ``jmem_CORNER.lib`` and a min view
 ``read_liberty -min`` of that corner, applying its own 5% OCV derate to the
 arcs (``flow/handoff/README.rst``). ``make check-handoff`` times every port
 from the views and flat, in both modes and at every corner, and fails if a
-view is optimistic by more than 10 ps. On release 1.1 no port is
+view is optimistic by more than 10 ps. On release 1.2 no port is
 optimistic, and the views are pessimistic by up to 0.28 ns on the AXI4-Lite
 inputs, where flat timing credits the common clock path through the ``aclk``
 gate, by up to 1.49 ns on the resets in ``func`` mode, since one view serves
-both modes, by up to 0.35 ns in hold at the test inputs, and by up to 0.14 ns
+both modes, by up to 0.21 ns in hold at the test inputs, and by up to 0.14 ns
 elsewhere. Hold and setup at the ports may be taken from the views,
 or from the table above.
 
@@ -486,7 +486,7 @@ A test runs as follows.
 Only shift is a timing mode (``shift``, ``scan_clk`` of 40 ns). Capture at
 speed is timed as ``func`` mode. ``make check-scan`` shifts a pseudo-random pattern with one marker bit
 through every chain of the final netlists and compares it at the outputs
-(release 1.1: 10 chains, 3,897 cycles, no mismatch and no unknown bit).
+(release 1.2: 10 chains, 3,897 cycles, no mismatch and no unknown bit).
 
 
 Power
@@ -499,7 +499,7 @@ carries only supply over the block.
 The figures below are static analysis at the peak workload (a sustained
 gather with all four predictors busy while records arrive every cycle), 204.23
 mW at 1.2 V for the block and 43.45 mW for each partition, from the sign-off
-runs of release 1.1 and their report at 1.25 times that power (``make
+runs of release 1.2 and their report at 1.25 times that power (``make
 report-power``, ``build/reports/power/``). Static drop and current are linear
 in the load.
 
@@ -554,12 +554,12 @@ include the chip's drop up to them.
      - Worst, 1.25 (mV)
      - Limit at 1.25
    * - ``jmem`` VDD
-     - 4.996
-     - 6.245
+     - 4.995
+     - 6.244
      - 24 mV, shared
    * - ``jmem`` VSS
-     - 5.250
-     - 6.562
+     - 5.249
+     - 6.561
      - 24 mV, shared
    * - ``jmem_bank`` VDD
      - 1.070
@@ -582,7 +582,7 @@ The worst drop of the top lies in the band, on VSS at the input stage
 (44.8, 1,160.2 um) and on VDD at its centre line near x 535 um. Each partition
 draws 36.21 mA a rail at 1.0 times, spread over its 23 TopMetal1 straps.
 
-Current density at 1.25 times the load is at most 0.525 of 70% of the
+Current density at 1.25 times the load is at most 0.526 of 70% of the
 technology LEF's DC limit (top, VDD Metal1 rail at 358.01, 1,179.36 um) and
 0.378 on VSS. In the partition it is at most 0.310 (VDD) and 0.312 (VSS),
 both on Metal1. The TopMetal2 metal at the west taps carries at most 0.109
@@ -642,7 +642,7 @@ Standard-cell Liberty revisions
 The flow and sign-off read the standard-cell Liberty that the flow's IHP
 SG13G2 platform carries (revision 0.1.3). The kit's own library folder holds
 revision 0.1.4, which times some single-strength gates about 0.13 ns slower
-at the slow corner. The block is timed flat on both (release 1.1).
+at the slow corner. The block is timed flat on both (release 1.2).
 
 .. list-table:: Flat timing by Liberty revision (ns)
    :header-rows: 1
@@ -655,12 +655,12 @@ at the slow corner. The block is timed flat on both (release 1.1).
    * - 0.1.3 (``make check-flat-timing``)
      - +0.366
      - +0.069
-     - +20.041
+     - +20.268
      - +0.069
    * - 0.1.4 (``make check-flat-timing-kit``)
      - +0.211
      - +0.038
-     - +19.887
+     - +20.170
      - +0.038
 
 TNS is 0 in every session.
@@ -697,9 +697,8 @@ The chip must guarantee the following.
 Open items
 ==========
 
-- Flat clock skew is 0.596 ns against 0.7 ns at the slow corner, and flat
+- Flat clock skew is 0.666 ns against 0.7 ns at the slow corner, and flat
   fast hold on Liberty 0.1.4 is +0.038 ns. Both are met with thin margins.
-- The flat antenna check finds one net of the top's own logic at 200.2
-  against 200 (``runs/release_1_1.rst``). No net across the partition edge
-  breaks the rule.
+  The skew rose from 0.596 ns at release 1.1 through coupling on the clock
+  trunk from nets that the ECO routed again (``runs/release_1_2.rst``).
 - Three mutants of the top survive the testbench (``doc/design_review.rst``).

@@ -570,3 +570,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 router
      - not measured
      - `shift_setup <shift_setup.rst>`_, 10 trunk buffers; shift setup +20.222 / +21.565 / +22.242; flat shift +20.268 / +22.330 (0.1.3)
+   * - jmem_bank
+     - release 1.2, ``make signoff`` in a clean clone
+     - ``make bank-gds bank-views-final`` at ``d0c6d30``, then ``make signoff`` at ``38b1f27``
+     - +0.104
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout deck)
+     - 1,630,521 die, 56.99% utilization
+     - `release_1_2 <release_1_2.rst>`_, SIGNOFF PASS (30 passed) and ``--release`` PASS; layout that of release 1.1
+   * - jmem
+     - release 1.2, ``make signoff`` in a clean clone, restarted after routing with the final ECO
+     - ``make signoff``, ``6668cba`` through routing, ``38b1f27`` from the ECO on
+     - +0.443
+     - 0
+     - +0.081
+     - 0
+     - 0 (KLayout deck)
+     - 8,312,507 die, 88.19% utilization
+     - `release_1_2 <release_1_2.rst>`_, SIGNOFF PASS (31 passed) and ``--release`` PASS; every own check passes, flat antenna 0 markers; shift setup +20.222 / +21.565 / +22.242; flat clock skew 0.666
