@@ -134,6 +134,26 @@ release 1.1 partition, whose layout is unchanged), against release 1.0:
      - +19.952 / +22.195
      - +20.170 / +22.294
 
+Flat clock after the release
+============================
+
+Release 1.2, built with trial 2's ECO, measured a flat clock skew of 0.666 ns
+at the slow corner against 0.654 ns at release 1.0 (``runs/release_1_2.rst``),
+a figure that neither trial had measured. The trunk buffers' nets were routed
+beside the clock trunk net ``net17611``. Trial 1 was therefore run again
+(``eco.tcl`` of ``f6c2762`` in ``/var/cache/jmem-dev6``, ``make top-gds``,
+``signoff --only timing``, ``make check-clock-tree`` on its parasitics with
+the release 1.1 partition)::
+
+  trial 1   clock slow insertion_max 3.571 skew 0.614
+  trial 1   clock fast insertion_max 1.629 skew 0.299
+  trial 1   shift setup +20.223 / +21.551 / +22.197, sign-off skew 0.573
+  release 1.2 (trial 2)   clock slow insertion_max 3.611 skew 0.666
+
+Without the trunk buffers the flat skew stays below release 1.0's, and the
+fast-corner shift setup is 45 ps lower. Neither layout reaches release 1.0's
++22.325 ns there.
+
 Open
 ====
 

@@ -590,3 +590,13 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck)
      - 8,312,507 die, 88.19% utilization
      - `release_1_2 <release_1_2.rst>`_, SIGNOFF PASS (31 passed) and ``--release`` PASS; every own check passes, flat antenna 0 markers; shift setup +20.222 / +21.565 / +22.242; flat clock skew 0.666
+   * - jmem
+     - trial 1 again after release 1.2, flat clock measured
+     - ``make top-gds``, ``signoff --only timing``, ``check-clock-tree`` in ``/var/cache/jmem-dev6``, ``eco.tcl`` of ``f6c2762``
+     - +0.401
+     - 0
+     - +0.081
+     - 0
+     - 0 router
+     - not measured
+     - `shift_setup <shift_setup.rst>`_, flat skew 0.614 slow (release 1.2: 0.666); shift setup +20.223 / +21.551 / +22.197
