@@ -658,7 +658,9 @@ holds either way.
        the first ``aclk`` edge at which ``rst_req`` and every quiesce stage
        are low.
    * - AXI access when the AXI4-Lite reset acts
-     - Handshakes complete normally until ``axi_rst`` acts. ``axi_rst`` clears
+     - Handshakes complete normally until ``axi_rst`` acts. An access whose
+       valid is withdrawn before its handshake, as a master entering reset
+       withdraws it, is not performed and changes nothing. ``axi_rst`` clears
        every ready and valid output of the slave, and they stay low until it
        releases. A command already handed to the core lands whole, because
        the core reads it only on ``aclk`` edges. A response that arrives later

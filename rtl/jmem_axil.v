@@ -55,6 +55,10 @@ module jmem_axil (
   wire read_go = ar_seen & (ar_status | ~core_hold);
   wire [31:0] status_word = {29'd0, load_empty, core_hold, core_busy};
 
+  // The readies stand for one edge. An access whose valids were withdrawn before that
+  // edge (a master entering reset) had no handshake and is dropped.
+  wire handshake = op_write ? s_axil_awvalid & s_axil_wvalid : s_axil_arvalid;
+
   // a header whose list runs past the last entry is refused like a bad strobe
   wire [12:0] hdr_end = {2'b00, w_data[10:0]} + {1'b0, w_data[27:16]};
   wire        hdr_overrun = aw_addr[5] & (hdr_end > 13'd2048);
@@ -116,7 +120,9 @@ module jmem_axil (
           s_axil_awready <= 1'b0;
           s_axil_wready <= 1'b0;
           s_axil_arready <= 1'b0;
-          if (~op_write & ar_status) begin
+          if (~handshake) begin
+            state <= IDLE;
+          end else if (~op_write & ar_status) begin
             s_axil_rvalid <= 1'b1;
             s_axil_rresp <= OKAY;
             state <= RESPOND;

@@ -25,7 +25,8 @@ module jmem_issue (
   output wire        issue_empty
 );
 
-  localparam DEPTH = 4;
+  // one place for each entry that the sequencer lets in flight (IN_FLIGHT)
+  localparam DEPTH = 5;
 
   integer k;
 

@@ -19,8 +19,10 @@ module jmem_seq #(
   output reg          gather_active
 );
 
-  // entries between the read decision and the issue stage, one per place of the issue queue
-  localparam IN_FLIGHT = 4;
+  // entries between the read decision and the end of their issue cycle, one per place of
+  // the issue queue: an entry stays counted for four cycles at one read a cycle, and five
+  // places let the fifth read go before the first entry's issue frees its place
+  localparam IN_FLIGHT = 5;
 
   reg [31:0] remaining;
   reg [31:0] lowest;
