@@ -4,9 +4,9 @@ source /opt/signoff/sdc.tcl
 create_clock -name scan_clk -period 40.0 [get_ports clk]
 
 # shift mode
-# scan_en and test_mode are held high for the whole mode: every clock gate passes the
-# clock and every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high for the whole mode. scan_en stays an input with the budget of
+# every port below: with it high, every clock gate passes the clock and every flop takes
+# its scan input, and its setup and hold to every scan flop and clock gate are timed here.
 set_case_analysis 1 [get_ports test_mode]
 
 # margins

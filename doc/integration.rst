@@ -83,7 +83,10 @@ elsewhere. Every functional input is captured in a register at the boundary.
 Every functional output is driven from a register, except that the ``nbr_``
 outputs pass one 2:1 multiplexer after their skid registers, with a select
 decoded from flops. No input reaches an output combinationally. In ``shift``
-mode the scan ports are held to 40% of the 40 ns ``scan_clk`` period.
+mode every port, ``scan_en`` included, is held to 40% of the 40 ns
+``scan_clk`` period, and the scan enable's setup and hold are timed to every
+scan flop, clock gate and partition pin; only ``test_mode`` is held by case
+analysis.
 
 Thirteen inputs have no load: the ignored ``list_data`` bits 15:11 and
 30:27, and ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``. The outputs
