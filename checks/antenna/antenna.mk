@@ -74,15 +74,15 @@ check-antenna-flat:
 	  { tail -5 $(ANTENNA_OUT)/map.log; echo "check-antenna-flat: FAIL, the report was not read, see $(ANTENNA_OUT)/map.log"; exit 1; }; \
 	  exit $$status
 
-# Bad input: the top net on a partition input loses the diodes that the top's antenna
-# repair gave it. The pin is ANTENNA_BAD_PIN, or if that is empty the first pin of
-# ANTENNA_BAD_BANK whose net fails without its diodes. The net, the diodes, the clip around them and the expected marker
+# Bad input: the top net on a partition input loses its partition diode. The pin is
+# ANTENNA_BAD_PIN, or if that is empty the first pin of ANTENNA_BAD_BANK whose net fails
+# without its diodes. The net, the diodes, the clip around them and the expected marker
 # are read from the DEFs, see pick_bad_net.py. Markers on the nets that the clip cuts
 # are not judged.
 ANTENNA_BAD_OUT ?= $(ANTENNA_OUT)_bad
 ANTENNA_BAD_PIN ?=
 ANTENNA_BAD_BANK ?= u_bank2
-ANTENNA_BAD_DIODES ?= ANTENNA_*
+ANTENNA_BAD_DIODES ?= partition_diode_*
 ANTENNA_BAD_MARGIN ?= 5
 ANTENNA_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 

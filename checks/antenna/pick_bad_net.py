@@ -19,7 +19,7 @@ parser.add_argument("--lef", nargs="+", required=True, help="technology LEF and 
 parser.add_argument("--rules", required=True, help="the kit's rule values, sg13g2_tech_default.json")
 parser.add_argument("--pin", default="", help="partition pin, instance/pin; if empty, the pins of --bank are searched")
 parser.add_argument("--bank", default="u_bank2", help="partition instance whose pins are searched")
-parser.add_argument("--diodes", default="ANTENNA_*", help="glob pattern of the diodes to delete")
+parser.add_argument("--diodes", default="partition_diode_*", help="glob pattern of the diodes to delete")
 parser.add_argument("--margin", type=float, default=5.0, help="microns around the net")
 parser.add_argument("--cut-args", required=True, help="box and diodes for cut_layout.py, a word a line")
 parser.add_argument("--expect", required=True, help="the line that check-antenna-flat must print")

@@ -106,7 +106,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 
 # routing
-# Global-route layers and reserve are set in the hook.
+# Global-route layers and reserve, and the partition-edge diodes, are set in the hook.
 # Decap goes in before detailed routing, so the fill after it is plain.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

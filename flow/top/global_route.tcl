@@ -54,6 +54,44 @@ foreach net [$block getNets] {
 }
 utl::info FLW 964 "global route: non-default rule taken off $ndr_nets clock nets"
 
+# diodes at the partition edge
+# check_antennas sees of a partition only its abstract's largest gate and diffusion
+# areas, so a net across its edge can break the rule in the GDS while the check passes.
+# Every partition input and every gate that a partition output drives gets an antenna
+# diode beside it, until the flat antenna check shows which can go.
+set dbu $::plan(dbu)
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "jmem_bank"} continue
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set pins [list $iterm]
+    } else {
+      set pins {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend pins $load
+        }
+      }
+    }
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master partition_diode_[incr diodes]]
+      $diode setLocation [expr {max($x, round($::plan(core_x0) * $dbu))}] \
+        [expr {min(max($y, round($::plan(band_y0) * $dbu)), round(($::plan(band_y1) - 3.78) * $dbu))}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 960 "global route: $diodes antenna diodes at the partition edge"
+
 # margins of the repair after global routing
 # With the kit's platform wire RC, the estimate here read the routed top's long paths up
 # to 1.26 ns better than extraction (u_seq/lowest[24]: +1.24 ns on a global route of the
