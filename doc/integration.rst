@@ -108,10 +108,11 @@ may change in any cycle, and the block needs no lead time on it.
 Gather start
 ------------
 
-A START write lands in the core 2 ``clk`` cycles after its AXI4-Lite
-handshake, and ``list_ready`` falls on that edge. With no list word in the
-load path, the first list read follows 6 cycles after the handshake and the
-first ``nbr_valid`` 23 cycles after it. A list word still in the load path
+A START write lands in the core 2 ``clk`` cycles after its AXI4-Lite data
+handshake at edge H, and ``list_ready`` falls on that edge. With no list word
+in the load path, the first list macro access is made at edge H+5.
+``nbr_valid`` rises at edge H+22, so the first word can be taken at edge
+H+23. A list word still in the load path
 delays the start until it has been written. Each later word follows at most
 one per cycle, 17 cycles after its list read when nothing contends.
 
@@ -421,8 +422,10 @@ high again.
    * - Edge
      - Event
    * - 2
-     - CORE_RESET in STATUS reads 1. No AXI4-Lite access other than a STATUS
-       read is accepted from here, except one whose ready was already raised.
+     - No AXI4-Lite access other than a STATUS read is accepted from here,
+       except one whose ready was already raised. A STATUS read whose
+       handshake is at edge 3 to edge ``L+8`` returns CORE_RESET = 1, and
+       earlier or later reads return 0.
    * - 3
      - ``rec_ready`` and ``list_ready`` fall
    * - 8
@@ -771,14 +774,17 @@ The chip must guarantee the following.
   meaningful only up to that limit.
 - Each particle's corrected record sent once per block step. A read of an
   index waits while records of that index keep arriving, and issues within 4
-  cycles of the last one.
+  cycles of the last one when its bank has a credit and no write takes its
+  channel.
 - ``rst_n`` low for at least 16 ``clk`` cycles and ``aresetn`` for at least 3
   ``aclk`` cycles, each driven from its own clock domain, with the clocks
   running.
 - Valid and data held stable on ``rec_`` and ``list_`` until the handshake.
 - ``nbr_ready`` high often enough to drain a gather. BUSY stays 1, and every
   configuration write is refused, until the last word of a gather has been
-  taken.
+  taken at edge W. BUSY clears at edge W+1, a configuration write whose
+  command lands at edge W+2 or later is accepted, and ``list_ready`` rises at
+  edge W+2.
 - ``s_axil_wstrb`` = 4'hf on every write, and configuration writes only while
   BUSY = 0.
 - LIST_PTR written only while LOAD_EMPTY = 1 and no list word is offered.

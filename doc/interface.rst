@@ -507,7 +507,9 @@ take their reset values from the core reset.
      - LIST_PTR
      - RW
      - 0
-     - [10:0] next entry to be loaded. Reads give the current pointer.
+     - [10:0] next entry to be loaded. A read returns the pointer advanced by
+       every list word accepted up to and including its own handshake edge,
+       and by none after it.
    * - 0x10
      - STATUS
      - R
@@ -528,14 +530,19 @@ take their reset values from the core reset.
      - Meaning
    * - 0
      - BUSY
-     - a start is pending or a gather runs
+     - a start is pending or a gather runs. It clears at edge W+1, where W is
+       the ``clk`` edge of the last word's handshake, so a read whose
+       handshake is at edge W+2 or later returns 0.
    * - 1
      - CORE_RESET
-     - a core reset is pending or active, from ``rst_req`` rising until
-       ``core_rst`` has fallen
+     - a core reset is pending or active. A read whose handshake is at edge 3
+       to edge ``L+8`` of the core reset sequence in the `specification
+       <plan.rst>`_ returns 1, and earlier or later reads return 0.
    * - 2
      - LOAD_EMPTY
-     - the list-load path holds no word
+     - the list-load path holds no word. A word stays one cycle in the load
+       register, so a read returns 0 exactly when a list word's handshake is
+       on the edge before the read's handshake.
 
 After a core reset STATUS reads BUSY = 0, CORE_RESET = 0 and LOAD_EMPTY = 1.
 The slave answers every STATUS read itself, also during a core reset, from
@@ -553,8 +560,9 @@ which the access is offered, at the earliest. It takes the address and data of a
 once both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. The command
 reaches the core registers 2 ``clk`` cycles after the handshake, and the
 write response follows after the write has taken effect, so a read that
-follows a write's response returns the new value. When a write and a read are
-both waiting, the write is served first. A response is held until the master
+follows a write's response returns the new value. When the slave is idle and has
+sampled both a write (address and data) and a read, it serves the write
+first. A response is held until the master
 takes it.
 
 .. list-table:: Responses
@@ -599,8 +607,8 @@ holds either way.
        table, and reads of it are held. The table entry clears at the end of
        the cycle in which ``wr_done`` sits in the top's port register, and the
        held read issues in the cycle after and returns the new record. At the
-       ports, a record whose handshake comes before the START write is always
-       seen. For a record that arrives during the gather the order is free,
+       ports, a record whose handshake is at or before the edge of the START
+       write's data handshake is always seen. For a record that arrives during the gather the order is free,
        and the prediction is made from either the whole old or the whole new
        record, never a mix.
    * - two records for one index in flight
@@ -609,7 +617,8 @@ holds either way.
    * - records of one index arriving without a break
      - A read of that index waits as long as its records keep arriving,
        because each enters the table before the previous one leaves. It
-       issues within 4 cycles of the last accepted record of its index. The
+       issues within 4 cycles of the last accepted record of its index when
+       its bank has a credit and no write takes its channel. The
        corrector sends each particle's record once per block step, which
        bounds the wait.
    * - list load and gather start
@@ -624,8 +633,11 @@ holds either way.
        gets SLVERR and changes nothing, START included, so block time,
        headers and mask are constant from the start until the last word's
        handshake. Reads are answered normally. A gather ends after the last
-       word's handshake, once the sequencer has finished and the ROB and the
-       skid buffer are empty.
+       word's handshake at edge W, once the sequencer has finished and the ROB
+       and the skid buffer are empty. BUSY clears at edge W+1. A
+       configuration write whose command lands at edge W+2 or later is
+       accepted, one that lands at edge W+1 is refused, and ``list_ready``
+       rises at edge W+2.
    * - START while BUSY
      - SLVERR, the running gather is unaffected.
    * - header overrun
@@ -656,7 +668,7 @@ holds either way.
        access is therefore accepted while any core logic is in reset, and an
        accepted access always completes. After the reset a ready is raised at
        the first ``aclk`` edge at which ``rst_req`` and every quiesce stage
-       are low.
+       are low and no earlier access is still being served.
    * - AXI access when the AXI4-Lite reset acts
      - Handshakes complete normally until ``axi_rst`` acts. An access whose
        valid is withdrawn before its handshake, as a master entering reset
