@@ -77,7 +77,7 @@ top-picture: top-place
 # TOP_BANK_INSERTION gives the partition's insertion to its registers, early and late by
 # corner, from the routed partition on its extracted parasitics (make bank-final-clock).
 TOP_PNR_VIEWS ?= $(TOP_BANK_VIEWS)
-TOP_BANK_INSERTION ?= slow 1.624 2.142 fast 0.689 0.898
+TOP_BANK_INSERTION ?= slow 1.745 2.388 fast 0.760 1.011
 TOP_BANK_GDS ?= build/jmem_bank/final.gds
 TOP_CPUS ?= 7-14
 TOP_PNR_FILES := $(TOP_PNR_VIEWS)/jmem_bank.lef $(TOP_PNR_VIEWS)/jmem_bank_repair.lef $(foreach corner,slow typ fast,$(TOP_PNR_VIEWS)/jmem_bank_$(corner).lib \
