@@ -100,6 +100,13 @@ inputs within 5% of the rule. ``make check-antenna-flat`` judges the merged
 layout. Its bad input now removes the diodes that the top's repair gave a
 partition input's net (``ANTENNA_*``).
 
+On the development build of ``8bdbf95`` the top's detailed routing then needed
+every antenna round (370, 76 and 58 diodes), took 8,635 s against 4,177 s,
+and left 16 nets over the rule to the ECO. ``e8e308b`` places the edge diodes
+again, as release 1.3 does, and the bad input deletes them again
+(``partition_diode_*``). Taking them out waits for a repair at global routing
+that leaves the detailed router nothing to do.
+
 Repair and hold cells
 =====================
 
@@ -280,11 +287,18 @@ What stays open
   to 2.388 ns (release 1.3: 1.628 to 2.149), its sign-off skew 0.437 ns (0.333)
   and its workload power 44.02 mW (43.45), with 17 clock buffers that the ECO
   put on early capture registers of ``u_pred/align_clk`` (none on ``8bdbf95``).
-  The cause is not found. The partition of ``8bdbf95`` (latency 1.882 ns,
-  skew 0.330) and the spare cells' trial partition (1.861 ns, 0.312) hold
-  release 1.3's figures with the same spare flops, so the tie placement of
-  ``2a1ff76`` is the first suspect. The flat skew limit of 0.65 ns for release
-  1.4 is at risk until it is found. Spare flops hang on the tree wherever the
+  The partition of ``8bdbf95`` (latency 1.882 ns, skew 0.330) and the spare
+  cells' trial partition (1.861 ns, 0.312) hold release 1.3's figures with
+  the same spare flops. The partition built again at ``80cefce``, whose
+  partition inputs equal ``2a1ff76``'s, gives the same figures to the
+  picosecond, so the result repeats. Its late arrivals at the slow corner, by
+  clock gate (an own STA script on ``final.odb`` with the final SPEF, not
+  committed), place the three gated trees of ``u_port`` in the logic region
+  (capture, entry 0 and entry 1, 351 registers) at 2.310 to 2.388 ns, while
+  every other group lies between 1.929 and 2.255 ns. The tree builder
+  balances a clock gate's input with the other sinks and not the tree below
+  it, so those three trees set the spread. The cause of the change from
+  ``8bdbf95`` is not found beyond that. Spare flops hang on the tree wherever the
   tree builder put them, 14 of 20 on upper branch nets in the trial build.
 - Partition func setup at the slow corner is 9 to 10 ps below release 1.3's,
   at the 10 ps bound. The worst path is a request input whose capture
