@@ -25,15 +25,15 @@ jmem_bank,bench_saturated_read_cycles,913
 jmem_bank,bench_workload_credit_stalls,0
 jmem_bank,bench_workload_end_ns,42744
 jmem_bank,bench_workload_start_ns,4434
-jmem_bank,cell_area_um2,316297
+jmem_bank,cell_area_um2,305503
 jmem_bank,core_area_um2,1.60852e+06
 jmem_bank,die_area_um2,1.63052e+06
 jmem_bank,excepted_endpoints,0
-jmem_bank,exceptions,2
-jmem_bank,hold_slack_ns,0.075728
+jmem_bank,exceptions,1
+jmem_bank,hold_slack_ns,0.079142
 jmem_bank,period_ns,8.47
-jmem_bank,power_mw,43.4478
-jmem_bank,setup_slack_ns,0.104069
+jmem_bank,power_mw,44.017
+jmem_bank,setup_slack_ns,0.094729
 jmem_bank,synth_cells,13931
-jmem_bank,timed_endpoints,10956
-jmem_bank,wire_length_um,1.20453e+06
+jmem_bank,timed_endpoints,13038
+jmem_bank,wire_length_um,1.15808e+06
