@@ -62,9 +62,17 @@ foreach net $kept {
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+set mode [file rootname [file tail $::env(ECO_SDC)]]
+
+# The scan enable's shift setup holds about 14 ns and sign-off judges it. A setup session
+# in shift mode keeps the margin of the scan paths, and rebuffering the scan enable's tree
+# stopped it with RSZ-0074, so that session leaves paths from scan_en alone. The
+# exception lives in this session only.
+if {$repair eq "setup" && $mode eq "jmem_shift"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
-set mode [file rootname [file tail $::env(ECO_SDC)]]
 utl::info FLW 974 [format "eco %s: %s %s before, setup %.3f ns, hold %.3f ns" \
   $repair $mode $corner $setup_before $hold_before]
 
