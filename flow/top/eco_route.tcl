@@ -37,7 +37,11 @@ proc eco_route_read {report} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     foreach source [split [string trim $sources]] {
       if {![regexp {^net:(.+)$} $source -> name]} continue
-      set net [$block findNet [string map {\\ ""} $name]]
+      # the report escapes brackets as the database does, so the name is tried as given first
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
       if {$net eq "NULL"} {
         utl::error FLW 1028 "eco route: no net $name from $report"
       }
