@@ -366,8 +366,9 @@ outside CI.
        commit before the release build.
      - The ``record`` check failed as foreseen on the partitions of the
        development builds (cell area 302,170 and 305,503 against 316,300 um2,
-       ``runs/cell_recovery.rst``). Planned: the ``--record`` run and the
-       release's ``record`` check
+       ``runs/cell_recovery.rst``). The partition of ``fdeb4c3`` was recorded
+       with ``--record`` and then passed the ``record`` check (19 of 19,
+       ``runs/repair_layout.rst``). Planned: the same for the top
    * - Q4
      - The top's TopMetal1 straps over the mirrored east partitions lie about
        24 um east of the band's straps modulo the 75.6 um pitch, so joining them

@@ -680,3 +680,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0 (KLayout deck)
      - 1,630,521 die, 56.32% utilization
      - `cell_recovery <cell_recovery.rst>`_, SIGNOFF FAIL on ``record`` only; 17,594 cells; clock insertion 1.745 to 2.388 ns slow, sign-off skew 0.437; workload power 44.02 mW
+   * - jmem_bank
+     - present RTL and flow, clean clone
+     - ``make bank-gds bank-views-final`` from ``8a5e202`` to ``80cefce``, ``signoff run`` (``--record``, then again) at ``b28383e``
+     - +0.095
+     - 0
+     - +0.079
+     - 0
+     - 0 (KLayout deck)
+     - 1,630,521 die, 56.32% utilization
+     - `repair_layout <repair_layout.rst>`_, SIGNOFF PASS (30 passed, record compared); scan enable timed in shift mode, shift setup +19.319 / +22.092
+   * - jmem
+     - present RTL and flow, clean clone, up to the ECO
+     - ``make top-gds TOP_CPUS=0-7`` at ``fdeb4c3``, ECO again at ``ce0a55b``
+     - n/a
+     - n/a
+     - n/a
+     - 0 after routing
+     - n/a
+     - n/a
+     - `repair_layout <repair_layout.rst>`_, routing 6,726 s; the ECO stopped on RSZ-0074 and FLW-1028 (both mended), then left a Metal2 short to a VSS via stack
