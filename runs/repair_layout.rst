@@ -118,6 +118,6 @@ to 1342.12 um. The net joins the hold cell ``u_rob/hold19238`` in the row
 above that rail (x 1848.00 um) to ``partition_diode_480`` in the row below it
 (x 1848.48 um), so its only short path crosses the rail under the stack
 (read from the database of the ECO's first session, ``eco/setup_0.odb``).
-Release 1.3 had no stack there. Keeping cells whose pins must cross a rail
+Whether release 1.3 had a stack at that place was not checked. Keeping cells whose pins must cross a rail
 away from the band's via stacks, or placing the stacks between the rows'
 pin columns, is the next step; neither was tried.
