@@ -107,9 +107,11 @@ repaired nets again left one short of ``bank_ret_data\[142\]`` against
    [INFO FLW-1027] eco route: round 2, 2 violations; 31 nets routed again (within 3.0 um): bank_ret_data\[142\], ...
 
 The second round, which destroys and routes again the 31 nets within 3 um,
-rose to 631 violations in its first pass and stood at 32 after seven. The
-session was still running when this record was written, so the top has no
-ECO database, no final layout and no sign-off of the repaired RTL.
+rose to 631 violations in its first pass and ended its 20 passes with 3. The
+third round took 147 nets within 8 um and stood at 68 violations after three
+passes when the session was stopped, ahead of this record's commit, so the
+top has no ECO database, no final layout and no sign-off of the repaired
+RTL.
 
 The short lies where the 10 um TopMetal1 ``VSS`` strap at x 1843.56 to
 1853.56 um, one of the band's straps that the flow after release 1.3 moved to
