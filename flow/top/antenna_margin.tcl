@@ -50,6 +50,7 @@ if {[dict size $near]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    lappend ::eco_routed [$iterm getNet]
     utl::info FLW 1017 [format "antenna margin: diode margin_diode_%d at %s, cumulative ratio %.2f" $count $gate $ratio]
     incr added
   }

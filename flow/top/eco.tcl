@@ -141,6 +141,7 @@ foreach name $locked {
 
 # wires of the nets whose pins changed are routed again
 set changed 0
+set ::eco_routed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -149,6 +150,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    lappend ::eco_routed $net
     incr changed
   }
 }
