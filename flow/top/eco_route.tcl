@@ -14,8 +14,12 @@
 # set by the caller) with a wire within 12 um of a violation. On the ECO of fdeb4c3 a
 # resized driver's net, u_rob/net14950, took the Metal4 track beside a band strap's via
 # stack on which bank_ret_data[142] had crossed a VSS rail, and every new route of
-# bank_ret_data[142] alone then crossed under the stack in a Metal2 short. The stacks
-# fill Metal2 to Metal5 over the strap's 10 um, so the tracks beside them are scarce.
+# bank_ret_data[142], alone or with the resized driver's nets, then crossed under the
+# stack in a short. The stacks fill Metal2 to Metal5 over the strap's 10 um, so the
+# tracks beside them are scarce. In the first round a named net whose pins the session
+# left as they were therefore gets back its wire from before the session, which the
+# caller keeps as the net's global wire, and only the session's own nets are routed again
+# around it.
 
 # eco_route_read REPORT: the count of violations, the count that name no signal net, the
 # signal nets named, and the violations' boxes in database units
@@ -144,7 +148,27 @@ proc eco_route {report} {
     }
     utl::info FLW 1027 "eco route: round $rounds, $violations violations; [llength $nets] nets routed again (this session's within 12 um, all within $reach um): [join [lmap net $nets {$net getName}] {, }]"
     global_route -start_incremental
+    set restored {}
+    if {$rounds == 1 && [info exists ::before]} {
+      foreach net $nets {
+        set copy [$net getGlobalWire]
+        set name [$net getName]
+        if {$copy eq "NULL" || ![dict exists $::before $name] || [dict get $::before $name] ne [net_pins $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        set wire [odb::dbWire_create $net]
+        $wire append $copy
+        $net setWireOrdered 0
+        lappend restored $net
+      }
+      if {[llength $restored]} {
+        utl::info FLW 1046 "eco route: wires from before the session put back on [join [lmap net $restored {$net getName}] {, }]"
+      }
+    }
     foreach net $nets {
+      if {$net in $restored} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -152,5 +176,16 @@ proc eco_route {report} {
     }
     global_route -end_incremental
     set passes [expr {max($passes, 20)}]
+  }
+}
+
+# eco_route_drop_copies: the wires from before the session, kept as global wires, go
+# before the database is written
+proc eco_route_drop_copies {} {
+  foreach net [[ord::get_db_block] getNets] {
+    set copy [$net getGlobalWire]
+    if {$copy ne "NULL"} {
+      odb::dbWire_destroy $copy
+    }
   }
 }
