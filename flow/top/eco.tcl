@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(TOP_FLOW)/bank_min_views.tcl
-source $::env(TOP_FLOW)/eco_route.tcl
 read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -37,12 +36,12 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 
 # routed wires back
-# The copies stay as global wires until the database is written, for eco_route.
 foreach net $kept {
   odb::dbWire_destroy [$net getWire]
   set copy [$net getGlobalWire]
   set wire [odb::dbWire_create $net]
   $wire append $copy
+  odb::dbWire_destroy $copy
   $net setWireOrdered 0
 }
 
@@ -157,6 +156,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 970 "eco: $changed nets to route again"
 global_route -end_incremental
+source $::env(TOP_FLOW)/eco_route.tcl
 eco_route $::env(REPORTS_DIR)/eco_drc.rpt
 
 # rerouted nets can break the antenna rule again
@@ -174,5 +174,4 @@ set left [check_antennas]
 if {$left} {
   utl::error FLW 1010 "eco: $left antenna violations left after $rounds repair rounds"
 }
-eco_route_drop_copies
 write_db $::env(ECO_OUT)

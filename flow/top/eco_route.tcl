@@ -11,15 +11,19 @@
 # round, stops the session, with its database written beside the report.
 #
 # Each round also routes again the nets that the session itself routed (::eco_routed,
-# set by the caller) with a wire within 12 um of a violation. On the ECO of fdeb4c3 a
-# resized driver's net, u_rob/net14950, took the Metal4 track beside a band strap's via
-# stack on which bank_ret_data[142] had crossed a VSS rail, and every new route of
-# bank_ret_data[142], alone or with the resized driver's nets, then crossed under the
-# stack in a short. The stacks fill Metal2 to Metal5 over the strap's 10 um, so the
-# tracks beside them are scarce. In the first round a named net whose pins the session
-# left as they were therefore gets back its wire from before the session, which the
-# caller keeps as the net's global wire, and only the session's own nets are routed again
-# around it.
+# set by the caller) with a wire within 12 um of a violation.
+#
+# A band strap's rail via stack fills Metal2 to Metal5 over the strap's 10 um, so the
+# tracks beside it that cross the rail are scarce in the reorder buffer. On the ECO of
+# fdeb4c3 a resized driver's net, u_rob/net14950, took the Metal4 track beside a VSS stack
+# on which bank_ret_data[142] had crossed the rail, and every new route of
+# bank_ret_data[142] then crossed under the stack in a short: alone, with the session's
+# nets beside it, with its own wire from before the session put back, and with 29 nets
+# within 3 um (46 violations left). Before the first round, a rail via stack that a
+# violation touches is therefore removed with its Metal5 pad and TopVia1 array, as the
+# grid step removes a stack beside another grid's, provided the rail keeps a stack of
+# the same net on each side. The rail is then fed from those, 75.6 um away under the
+# band's straps, and sign-off judges its drop and current density.
 
 # eco_route_read REPORT: the count of violations, the count that name no signal net, the
 # signal nets named, and the violations' boxes in database units
@@ -31,6 +35,8 @@ proc eco_route_read {report} {
   set bare 0
   set violations 0
   set named 1
+  set supplied {}
+  set supply ""
   set stream [open $report]
   foreach line [split [read $stream] \n] {
     if {[string match "violation type:*" $line]} {
@@ -39,10 +45,15 @@ proc eco_route_read {report} {
       }
       incr violations
       set named 0
+      set supply ""
       continue
     }
     if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]
+      set box [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]
+      lappend boxes $box
+      if {$supply ne "" && $named} {
+        lappend supplied [list $supply $box]
+      }
       continue
     }
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
@@ -56,7 +67,12 @@ proc eco_route_read {report} {
       if {$net eq "NULL"} {
         utl::error FLW 1028 "eco route: no net $name from $report"
       }
-      if {[$net isSpecial]} continue
+      if {[$net isSpecial]} {
+        if {[$net getSigType] in {POWER GROUND}} {
+          set supply $net
+        }
+        continue
+      }
       set named 1
       if {$net ni $nets} {
         lappend nets $net
@@ -70,7 +86,66 @@ proc eco_route_read {report} {
   if {[llength $boxes] != $violations} {
     utl::error FLW 1029 "eco route: $violations violations but [llength $boxes] boxes in $report"
   }
-  return [list $violations $bare $nets $boxes]
+  return [list $violations $bare $nets $boxes $supplied]
+}
+
+# eco_route_unstack NET BOX: the rail via stack of supply NET that BOX touches is removed,
+# if its rail keeps a stack of NET on each side; returns what was removed, or nothing
+proc eco_route_unstack {net box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set via1 [[ord::get_db_tech] findLayer Via1]
+  lassign $box x0 y0 x1 y1
+
+  # the stack's Via1 array under the violation, and the others on its rail
+  set shapes {}
+  set rails [dict create]
+  set stack ""
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      lappend shapes $shape
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
+      if {[[[$shape getBlockVia] getViaParams] getCutLayer] ne $via1} continue
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      dict lappend rails $y [list [$shape xMin] [$shape xMax]]
+      if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && abs($y - ($y0 + $y1) / 2) < round(0.7 * $dbu)} {
+        set stack [list [$shape xMin] $y [$shape xMax]]
+      }
+    }
+  }
+  if {$stack eq ""} {
+    return ""
+  }
+  lassign $stack sx0 y sx1
+  set west 0
+  set east 0
+  foreach span [dict get $rails $y] {
+    lassign $span u0 u1
+    if {$u1 < $sx0} {
+      set west 1
+    } elseif {$u0 > $sx1} {
+      set east 1
+    }
+  }
+  if {!$west || !$east} {
+    return ""
+  }
+
+  # vias and Metal5 pad of the stack
+  set a0 [expr {$sx0 - round(0.3 * $dbu)}]
+  set a1 [expr {$sx1 + round(0.3 * $dbu)}]
+  set b0 [expr {$y - round(0.7 * $dbu)}]
+  set b1 [expr {$y + round(0.7 * $dbu)}]
+  set removed 0
+  foreach shape $shapes {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ne "Metal5"} continue
+    if {[$shape xMin] >= $a0 && [$shape xMax] <= $a1 && [$shape yMin] >= $b0 && [$shape yMax] <= $b1} {
+      odb::dbSBox_destroy $shape
+      incr removed
+    }
+  }
+  return [format "%s rail at y %.2f, stack at x %.2f to %.2f (%d shapes)" [$net getName] \
+    [expr {$y / double($dbu)}] [expr {$sx0 / double($dbu)}] [expr {$sx1 / double($dbu)}] $removed]
 }
 
 # eco_route_near BOXES REACH ?NETS?: the signal nets, of NETS if given, clock nets left
@@ -115,13 +190,15 @@ proc eco_route_near {boxes reach {among {}}} {
   return $near
 }
 
+set ::eco_unstacked 0
+
 proc eco_route {report} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set passes $::env(ECO_ROUTE_END_ITERATION)
   set rounds 0
   while 1 {
     detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
-    lassign [eco_route_read $report] violations bare nets boxes
+    lassign [eco_route_read $report] violations bare nets boxes supplied
     if {!$violations} {
       return
     }
@@ -148,27 +225,18 @@ proc eco_route {report} {
     }
     utl::info FLW 1027 "eco route: round $rounds, $violations violations; [llength $nets] nets routed again (this session's within 12 um, all within $reach um): [join [lmap net $nets {$net getName}] {, }]"
     global_route -start_incremental
-    set restored {}
-    if {$rounds == 1 && [info exists ::before]} {
-      foreach net $nets {
-        set copy [$net getGlobalWire]
-        set name [$net getName]
-        if {$copy eq "NULL" || ![dict exists $::before $name] || [dict get $::before $name] ne [net_pins $net]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
+    if {$rounds == 1} {
+      foreach violation $supplied {
+        set removed [eco_route_unstack {*}$violation]
+        if {$removed eq ""} continue
+        incr ::eco_unstacked
+        if {$::eco_unstacked > 8} {
+          utl::error FLW 1048 "eco route: more than 8 rail via stacks removed"
         }
-        set wire [odb::dbWire_create $net]
-        $wire append $copy
-        $net setWireOrdered 0
-        lappend restored $net
-      }
-      if {[llength $restored]} {
-        utl::info FLW 1046 "eco route: wires from before the session put back on [join [lmap net $restored {$net getName}] {, }]"
+        utl::info FLW 1047 "eco route: $removed removed under a violation"
       }
     }
     foreach net $nets {
-      if {$net in $restored} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -176,16 +244,5 @@ proc eco_route {report} {
     }
     global_route -end_incremental
     set passes [expr {max($passes, 20)}]
-  }
-}
-
-# eco_route_drop_copies: the wires from before the session, kept as global wires, go
-# before the database is written
-proc eco_route_drop_copies {} {
-  foreach net [[ord::get_db_block] getNets] {
-    set copy [$net getGlobalWire]
-    if {$copy ne "NULL"} {
-      odb::dbWire_destroy $copy
-    }
   }
 }

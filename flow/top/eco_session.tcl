@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(TOP_FLOW)/bank_min_views.tcl
-source $::env(TOP_FLOW)/eco_route.tcl
 read_db $::env(ECO_SOURCE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -51,12 +50,12 @@ close $stream
 read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
 
 # routed wires back
-# The copies stay as global wires until the database is written, for eco_route.
 foreach net $kept {
   odb::dbWire_destroy [$net getWire]
   set copy [$net getGlobalWire]
   set wire [odb::dbWire_create $net]
   $wire append $copy
+  odb::dbWire_destroy $copy
   $net setWireOrdered 0
 }
 
@@ -78,7 +77,6 @@ utl::info FLW 974 [format "eco %s: %s %s before, setup %.3f ns, hold %.3f ns" \
   $repair $mode $corner $setup_before $hold_before]
 
 if {[dict get [list hold $hold_before setup $setup_before] $repair] >= $margin} {
-  eco_route_drop_copies
   write_db $::env(ECO_DB)
   utl::info FLW 975 "eco $repair: nothing to repair"
   exit
@@ -157,6 +155,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 976 "eco $repair: $changed nets to route again"
 global_route -end_incremental
+source $::env(TOP_FLOW)/eco_route.tcl
 eco_route $::env(REPORTS_DIR)/eco_${repair}_drc.rpt
 # rerouted nets can break the antenna rule again
 set rounds 0
@@ -173,5 +172,4 @@ set left [check_antennas]
 if {$left} {
   utl::error FLW 1011 "eco $repair: $left antenna violations left after $rounds repair rounds"
 }
-eco_route_drop_copies
 write_db $::env(ECO_DB)
