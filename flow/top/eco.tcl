@@ -3,6 +3,26 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(TOP_FLOW)/bank_min_views.tcl
 read_db $::env(ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/eco_route.tcl
+
+# rail via stacks in the way of the ECO's routing
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stream [open $::env(TOP_FLOW)/eco_stacks.txt]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {![regexp {^\s*(VDD|VSS)\s+([0-9.]+)\s+([0-9.]+)\s*$} $line -> name x y]} {
+    utl::error FLW 1048 "eco: unread line in eco_stacks.txt: $line"
+  }
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set removed [eco_route_unstack [$block findNet $name] [list $x $y $x $y]]
+  if {$removed eq ""} {
+    utl::error FLW 1049 "eco: no $name rail via stack at ($x, $y) with a stack on each side of it"
+  }
+  utl::info FLW 1050 "eco: $removed removed"
+}
+close $stream
 
 # Extraction orders every wire into paths from the driver, and the detailed router misreads
 # them: a turn into an extended point at a port or macro pin becomes a diagonal segment
@@ -156,7 +176,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 970 "eco: $changed nets to route again"
 global_route -end_incremental
-source $::env(TOP_FLOW)/eco_route.tcl
 eco_route $::env(REPORTS_DIR)/eco_drc.rpt
 
 # rerouted nets can break the antenna rule again

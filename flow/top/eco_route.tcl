@@ -14,16 +14,9 @@
 # set by the caller) with a wire within 12 um of a violation.
 #
 # A band strap's rail via stack fills Metal2 to Metal5 over the strap's 10 um, so the
-# tracks beside it that cross the rail are scarce in the reorder buffer. On the ECO of
-# fdeb4c3 a resized driver's net, u_rob/net14950, took the Metal4 track beside a VSS stack
-# on which bank_ret_data[142] had crossed the rail, and every new route of
-# bank_ret_data[142] then crossed under the stack in a short: alone, with the session's
-# nets beside it, with its own wire from before the session put back, and with 29 nets
-# within 3 um (46 violations left). Before the first round, a rail via stack that a
-# violation touches is therefore removed with its Metal5 pad and TopVia1 array, as the
-# grid step removes a stack beside another grid's, provided the rail keeps a stack of
-# the same net on each side. The rail is then fed from those, 75.6 um away under the
-# band's straps, and sign-off judges its drop and current density.
+# tracks beside it that cross the rail are scarce in the reorder buffer. The router reads
+# the supply shapes once a session, so a stack that has to go is listed in
+# flow/top/eco_stacks.txt, and eco.tcl removes it before any routing of its own.
 
 # eco_route_read REPORT: the count of violations, the count that name no signal net, the
 # signal nets named, and the violations' boxes in database units
@@ -190,8 +183,6 @@ proc eco_route_near {boxes reach {among {}}} {
   return $near
 }
 
-set ::eco_unstacked 0
-
 proc eco_route {report} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set passes $::env(ECO_ROUTE_END_ITERATION)
@@ -203,6 +194,11 @@ proc eco_route {report} {
       return
     }
     set names [lmap net $nets {$net getName}]
+    foreach violation $supplied {
+      lassign $violation supply box
+      utl::warn FLW 1047 [format "eco route: violation against %s at (%.2f, %.2f), a rail via stack that flow/top/eco_stacks.txt can remove" \
+        [$supply getName] {*}[lmap v [lrange $box 0 1] {expr {$v / double($dbu)}}]]
+    }
     if {$bare || $rounds == 3} {
       write_db [file rootname $report].odb
       utl::error FLW 1026 "eco route: $violations violations left in $report after $rounds rounds of rerouting ($bare without a signal net; nets: [join $names {, }])"
@@ -225,17 +221,6 @@ proc eco_route {report} {
     }
     utl::info FLW 1027 "eco route: round $rounds, $violations violations; [llength $nets] nets routed again (this session's within 12 um, all within $reach um): [join [lmap net $nets {$net getName}] {, }]"
     global_route -start_incremental
-    if {$rounds == 1} {
-      foreach violation $supplied {
-        set removed [eco_route_unstack {*}$violation]
-        if {$removed eq ""} continue
-        incr ::eco_unstacked
-        if {$::eco_unstacked > 8} {
-          utl::error FLW 1048 "eco route: more than 8 rail via stacks removed"
-        }
-        utl::info FLW 1047 "eco route: $removed removed under a violation"
-      }
-    }
     foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
