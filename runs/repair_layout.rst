@@ -98,28 +98,199 @@ inputs.
 Top
 ===
 
-With both mends, the ECO ran again from the routed database. Its setup and
-hold repair and the antenna margin step routed clean, and the routing of the
-repaired nets again left one short of ``bank_ret_data\[142\]`` against
-``VSS`` on Metal2, at (1849.34, 1341.76) to (1849.54, 1342.05) um::
+With the scan enable mends (``04546d8``, ``ce0a55b``), the ECO ran again
+from the routed database. Its setup and hold repair and the antenna margin
+step routed clean, and the routing of the repaired nets left one short of
+``bank_ret_data\[142\]`` against ``VSS`` on Metal2, at (1849.34, 1341.76)
+to (1849.54, 1342.05) um::
 
    [INFO FLW-1027] eco route: round 1, 1 violations; 1 nets routed again (within 0 um): bank_ret_data\[142\]
    [INFO FLW-1027] eco route: round 2, 2 violations; 31 nets routed again (within 3.0 um): bank_ret_data\[142\], ...
 
-The second round, which destroys and routes again the 31 nets within 3 um,
-rose to 631 violations in its first pass and ended its 20 passes with 3. The
-third round took 147 nets within 8 um and stood at 68 violations after three
-passes when the session was stopped, ahead of this record's commit, so the
-top has no ECO database, no final layout and no sign-off of the repaired
-RTL.
+The second round (31 nets within 3 um) ended its 20 passes with 3
+violations, and the third (147 nets within 8 um) stood at 68 after three
+passes when it was stopped. The short lies where the 10 um TopMetal1 ``VSS``
+strap at x 1843.56 to 1853.56 um, one of the band's straps that the flow
+after release 1.3 moved to the east column's offset, drops its via stack to
+the Metal1 rail at y 1341.68 to 1342.12 um.
 
-The short lies where the 10 um TopMetal1 ``VSS`` strap at x 1843.56 to
-1853.56 um, one of the band's straps that the flow after release 1.3 moved to
-the east column's offset, drops its via stack to the Metal1 rail at y 1341.68
-to 1342.12 um. The net joins the hold cell ``u_rob/hold19238`` in the row
-above that rail (x 1848.00 um) to ``partition_diode_480`` in the row below it
-(x 1848.48 um), so its only short path crosses the rail under the stack
-(read from the database of the ECO's first session, ``eco/setup_0.odb``).
-Whether release 1.3 had a stack at that place was not checked. Keeping cells whose pins must cross a rail
-away from the band's via stacks, or placing the stacks between the rows'
-pin columns, is the next step; neither was tried.
+The short's cause
+=================
+
+Each trial below ran the top's ECO again from the same routed database
+(``make top-gds TOP_CPUS=0-7``, stage keys kept everything up to routing),
+so every trial's first session and its first detailed routing are the same.
+
+#. ``bceaed0`` legalized the named net's cells within a row of the violation
+   outside the stack's rows behind a placement blockage before each round.
+   The first round moved ``partition_diode_480``, ``u_rob/hold19315`` and
+   ``u_rob/hold19238`` by up to 15.8 um, and the router still ended with the
+   same short at the same place. The second round moved 13 more cells and
+   routed 56 nets again. It started at 3,150 violations and stood at 12 when
+   it was stopped.
+#. The pins of ``bank_ret_data\[142\]`` were found unchanged by the ECO's
+   repair, so the router itself had torn up its wire. A session that stopped
+   after the ECO's first routing wrote its database. Its Metal2 and Metal4
+   wires that cross the ``VSS`` rail at y 1341.68 um were listed between x 1825
+   and 1875 um, against those of the routed database. The Metal4 track at
+   x 1842.14 um, just west of the stack, on which ``bank_ret_data\[142\]`` had
+   crossed, now held ``u_rob/net14950``, the output net of ``u_rob/place14948``,
+   which the ECO's setup repair had sized up. The new route of
+   ``bank_ret_data\[142\]`` crossed at x 1849.44 um, under the stack. Nearly
+   every Metal4 track and about half the Metal2 tracks crossing that rail within
+   25 um of the stack carry a wire, most of them ``bank_ret_data`` bits on
+   their way into the reorder buffer.
+#. ``caf1d2f`` routed again, with the named net, the session's own nets with a
+   wire within 12 um of the violation (``u_rob/net14949`` and
+   ``u_rob/net14950``). After 20 passes two shorts of ``bank_ret_data\[142\]``
+   against the same stack were left (Metal2 at x 1849.44 um, Metal3 at
+   x 1846.56 um).
+#. ``693f84c`` put the named net's wire from before the session back and
+   routed only the session's nets again. The router tore it up again and left
+   the same short. The second round (29 nets within 3 um) stood at 46
+   violations when it was stopped.
+#. A trial with ``TOP_ECO_SETUP_MARGIN=0.25`` given to make, so that the
+   setup repair sized nothing, left a different short in its first routing,
+   ``u_rob/net18745`` against ``VDD`` on Metal3 at (1963.58, 1307.78) um,
+   the net of a new hold cell. It was stopped at 6 violations in its first
+   round to free its cores.
+#. A trial that also routed again every net with a wire across the
+   violation's height within 15 um of it (52 nets in the first round, 66 in
+   the second) ended each round with one violation. It was not committed.
+#. ``8b87418`` removed the stack that the violation touches, with its Metal5
+   pad and TopVia1 array, before the first round. The router still reported
+   the same two shorts against the removed stack: it reads the supply shapes
+   once a session. A stack that has to go is therefore listed in
+   ``flow/top/eco_stacks.txt``, and ``eco.tcl`` removes it before its first
+   routing (``18ae790``).
+
+The ECO that ended clean
+========================
+
+At ``18ae790`` the ECO removed that one stack before its first routing::
+
+   [INFO FLW-1050] eco: VSS rail at y 1341.90, stack at x 1843.70 to 1853.42 (6 shapes) removed
+
+Every routing of the ECO then ended with no violation, and ``eco_route``
+routed nothing again. The sessions, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Slack before (ns)
+     - Cells
+     - Nets routed again
+   * - ``shift`` setup, slow
+     - setup +20.024
+     - 33 sized up
+     - 67
+   * - func, flow SDC, both corners
+     - setup +0.29, hold 0.00
+     - 1 clock leaf buffer, 61 hold buffers, 1 sized up
+     - 126
+   * - ``func`` hold, fast
+     - hold +0.015
+     - 3 hold buffers
+     - 6
+   * - ``shift`` hold, fast
+     - hold +0.080
+     - none
+     - none
+
+The antenna margin step put two diodes at cell inputs in the first session
+and none after. The final stage's own timing (``build/jmem/final_*.rpt``)
+gave func setup +0.442 ns slow and hold +0.080 ns fast, and shift setup
++14.046 ns slow (the scan enable) and +20.055 ns fast.
+
+For comparison, the routed database without any ECO (``make top-gds
+TOP_FINAL_FROM=route`` in a second clone) gave func setup +0.277 ns slow and
+hold +0.003 ns fast in the same report.
+
+Sign-off and own checks of the top
+==================================
+
+``signoff run signoff/jmem.toml --record --out build/signoff/jmem`` on that
+layout: ``SIGNOFF FAIL jmem (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, faults, record``, record written. The DRC deck took 3,111 s, beside the flat antenna deck.
+
+Every check passed but ``rtl``::
+
+   FAIL  rtl          4 of 6 items passed, 1273 s
+           fail outputs: 1 of 241 outputs differ from the RTL: s_axil_awready
+           fail registers: 99 of 3805 registers' next states differ from the RTL: u_seq.lowest, u_axil.aw_addr[0], ...
+           note: 39 registers of the RTL have no partner: u_seq.lowest[30], ...
+           note: 32 registers of the final netlist have no partner: u_seq.lowest[0], ...
+
+The check had not run on the present RTL before (CI runs the bench,
+coverage and mutants only). The synthesized netlist holds one flop,
+``s_axil_wready$_SDFFE_PP0P_``, whose output drives ``s_axil_awready`` and,
+through a buffer, ``s_axil_wready``: the two readies are set and cleared
+together, and synthesis merged them. The open points are that output, the
+registers whose next state reads it (``aw_addr``, ``aw_seen``) and the
+sequencer's registers downstream of ``u_seq.lowest``, whose 32 bits found no
+partner on either side; why ``lowest`` did not pair was not found. The same
+failure, with the same counts, came from the routed database without any ECO,
+so the ECO does not cause it. The bench passes on the final netlist
+(``gatesim``, 18 of 18). It stands in ``signoff/pending``.
+
+.. list-table:: Top sign-off figures (ns unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - This layout
+   * - func setup, slow / typ / fast
+     - +0.442 / +2.074 / +2.713
+   * - hold, slow / typ / fast (func and shift)
+     - +0.233 / +0.150 / +0.080
+   * - shift setup, slow / typ / fast
+     - +14.046 / +17.854 / +20.055
+   * - clock latency, skew, port skew
+     - 3.551, 0.592, 0.379
+   * - clock slew (ps)
+     - 116.5
+   * - workload power (mW), drop (mV)
+     - 207.60, 3.67 (0.31%)
+   * - placed cells, cell area (um2), utilization
+     - 32,042, 529,270, 88.09%
+   * - timed endpoints
+     - 22,403
+   * - DRC, router violations
+     - 0, 0
+
+The worst shift setup path at the slow corner is the scan enable's.
+
+Own checks on this layout, run in the clone after the sign-off's parasitics
+and drop files were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-scan-top``
+     - SCAN PASS, 10 chains
+   * - ``make check-xprop-final``, ``check-xprop``
+     - XPROP PASS on the final and the synthesized netlists
+   * - ``make check-floorplan-top``
+     - 16 passed, 0 failed
+   * - ``make check-antenna-flat``
+     - PASS, 0 markers (deck 1,862 s)
+   * - ``make check-flat-timing`` (flow's Liberty)
+     - 0 failures: func setup +0.442 slow, hold +0.073 fast; shift setup +14.155 slow and +20.147 fast, hold +0.076 fast
+   * - ``make check-flat-timing-kit``
+     - 0 failures: func setup +0.257 slow, hold +0.028 fast; shift setup +14.027 and +20.057, hold +0.030 fast
+   * - ``make check-clock-tree``
+     - 0 failures: insertion 3.738 ns slow and 1.723 ns fast, skew 0.645 and 0.316 ns (limits 5.1 and 0.7)
+   * - ``make check-em``
+     - partition 0 failures; top fails: 4 of 363,372 lines of the ``VDD`` solver's currents not judged
+   * - ``make report-power``
+     - top and partition drops pass (at 1.25 times: top 4.54 mV ``VDD`` and 4.59 mV ``VSS``, at most 4.94 mV with the partition added, limit 24 mV); fails on the same four unjudged ``VDD`` lines as ``check-em``
+
+The four unjudged lines are ``Via4`` currents of 1.3 to 3.9 uA at two rail
+via stacks of 5.2 um just east of the east list macro (x 3171.56 to
+3176.36 um, y 1285.2 and 1330.56 um). Their Metal5 pad joins the macro grid's
+Metal5 strap through the 0.03 um shape that the grid step adds to close the
+gap (``FLW-984``), and the solver puts the Metal5 node on the strap, which
+the via does not touch, so the check finds no via for the line. The check
+was not changed. The worst judged ratios of the top are 0.362 (``VDD``
+Metal1) and 0.281 (``VSS`` Metal1) against 0.7.

@@ -1,25 +1,25 @@
 name,figure,value
 jmem,bench_cycles,4927
-jmem,bench_list2048_cycles,4716
+jmem,bench_list2048_cycles,4727
 jmem,bench_list64_cycles,164
 jmem,bench_nbr_latency_cycles,17
 jmem,bench_start_to_list_read_cycles,6
-jmem,bench_stride32_list64_cycles,157
+jmem,bench_stride32_list64_cycles,156
 jmem,bench_workload_end_ns,85018
 jmem,bench_workload_records,4961
 jmem,bench_workload_start_ns,42998
-jmem,cell_area_um2,536524
+jmem,cell_area_um2,529270
 jmem,core_area_um2,8.18548e+06
 jmem,die_area_um2,8.31251e+06
 jmem,excepted_endpoints,0
-jmem,exceptions,4
-jmem,hold_slack_ns,0.080505
+jmem,exceptions,3
+jmem,hold_slack_ns,0.080368
 jmem,period_ns,8.47
-jmem,power_mw,204.227
-jmem,setup_slack_ns,0.370845
-jmem,synth_cells,22240
-jmem,timed_endpoints,18350
-jmem,wire_length_um,3.36198e+06
+jmem,power_mw,207.601
+jmem,setup_slack_ns,0.441647
+jmem,synth_cells,22411
+jmem,timed_endpoints,22403
+jmem,wire_length_um,3.50515e+06
 jmem_bank,bench_cycles,4523
 jmem_bank,bench_saturated_read_cycles,913
 jmem_bank,bench_workload_credit_stalls,0

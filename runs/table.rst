@@ -700,3 +700,33 @@ clocks. Area is the standard-cell and macro area of the level.
      - n/a
      - n/a
      - `repair_layout <repair_layout.rst>`_, routing 6,726 s; the ECO stopped on RSZ-0074 and FLW-1028 (both mended), then left a Metal2 short to a VSS via stack
+   * - jmem
+     - ECO trials on the routed database
+     - ``make top-gds TOP_CPUS=0-7`` at ``bceaed0``, ``caf1d2f``, ``693f84c``, ``8b87418``; ``TOP_ECO_SETUP_MARGIN=0.25`` and a crossing-net round in a second clone
+     - n/a
+     - n/a
+     - n/a
+     - 0 after routing
+     - 1 to 46 left in the ECO's routing
+     - n/a
+     - `repair_layout <repair_layout.rst>`_, every trial stopped on a short against a band strap's rail via stack
+   * - jmem
+     - routed database without ECO, final stage only
+     - ``make top-gds TOP_FINAL_FROM=route`` in a second clone at ``18ae790``
+     - +0.277
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - n/a
+     - `repair_layout <repair_layout.rst>`_, final stage's own timing; comparison only
+   * - jmem
+     - ECO, final, GDS and sign-off of the present RTL
+     - ``make top-gds TOP_CPUS=0-7`` at ``18ae790`` (one ``VSS`` rail via stack removed), ``signoff run signoff/jmem.toml --record``
+     - +0.442
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 529,270 cells, 88.09% utilization
+     - `repair_layout <repair_layout.rst>`_, SIGNOFF FAIL on ``rtl`` only (29 passed); 32,042 placed cells; skew 0.592; check-em and report-power fail on four unjudged ``VDD`` via lines
