@@ -5,7 +5,7 @@ module jmem_axil (
   input  wire        core_busy,
   input  wire        load_empty,
   input  wire        s_axil_awvalid,
-  output reg         s_axil_awready,
+  output wire        s_axil_awready,
   input  wire [7:0]  s_axil_awaddr,
   input  wire        s_axil_wvalid,
   output reg         s_axil_wready,
@@ -55,6 +55,9 @@ module jmem_axil (
   wire read_go = ar_seen & (ar_status | ~core_hold);
   wire [31:0] status_word = {29'd0, load_empty, core_hold, core_busy};
 
+  // both write readies rise and fall together, so one register drives the two
+  assign s_axil_awready = s_axil_wready;
+
   // The readies stand for one edge. An access whose valids were withdrawn before that
   // edge (a master entering reset) had no handshake and is dropped.
   wire handshake = op_write ? s_axil_awvalid & s_axil_wvalid : s_axil_arvalid;
@@ -94,7 +97,6 @@ module jmem_axil (
     if (axi_rst) begin
       state <= IDLE;
       op_write <= 1'b0;
-      s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
       s_axil_arready <= 1'b0;
       s_axil_bvalid <= 1'b0;
@@ -106,7 +108,6 @@ module jmem_axil (
       case (state)
         IDLE: begin
           if (write_go) begin
-            s_axil_awready <= 1'b1;
             s_axil_wready <= 1'b1;
             op_write <= 1'b1;
             state <= ACCEPT;
@@ -117,7 +118,6 @@ module jmem_axil (
           end
         end
         ACCEPT: begin
-          s_axil_awready <= 1'b0;
           s_axil_wready <= 1'b0;
           s_axil_arready <= 1'b0;
           if (~handshake) begin

@@ -24,7 +24,7 @@ module jmem_seq #(
   // places let the fifth read go before the first entry's issue frees its place
   localparam IN_FLIGHT = 5;
 
-  reg [31:0] remaining;
+  reg [31:1] remaining;
   reg [31:0] lowest;
   reg [4:0]  next_slot;
   reg [10:0] next_base;
@@ -32,7 +32,6 @@ module jmem_seq #(
   reg        next_final;
   reg        next_filled;
   reg        cur_valid;
-  reg [4:0]  cur_slot;
   reg [10:0] cur_entry;
   reg [11:0] cur_left;
   reg        cur_final;
@@ -59,7 +58,9 @@ module jmem_seq #(
 
   // header of the slot after the current lowest, and of the first slot of a gather
   // The headers and the slot mask are written only while the gather is idle.
-  wire [31:0] after_remaining = remaining & ~lowest;
+  // Slot 0 can only be selected as the lowest, so lowest[0] stands for its remaining bit.
+  wire [31:0] selected = {remaining, lowest[0]};
+  wire [31:0] after_remaining = selected & ~lowest;
   wire [31:0] after_lowest = lowest_of(after_remaining);
   wire [31:0] first_lowest = lowest_of(slot_mask);
   reg  [4:0]  after_slot;
@@ -88,8 +89,9 @@ module jmem_seq #(
 
   // the first entry of a slot is read straight from its header
   // A current slot always has at least one entry left, so only a header can be empty.
-  wire        more_slots = remaining != 32'd0;
-  wire [4:0]  source_slot = cur_valid ? cur_slot : next_slot;
+  // read_slot holds the current slot, since both load the source slot on every read
+  wire        more_slots = selected != 32'd0;
+  wire [4:0]  source_slot = cur_valid ? read_slot : next_slot;
   wire [10:0] source_entry = cur_valid ? cur_entry : next_base;
   wire [11:0] source_left = cur_valid ? cur_left : next_length;
   wire        source_final = cur_valid ? cur_final : next_final;
@@ -106,15 +108,15 @@ module jmem_seq #(
   // slot walk
   always @(posedge clk) begin
     if (rst) begin
-      remaining <= 32'd0;
+      remaining <= 31'd0;
       lowest <= 32'd0;
       cur_valid <= 1'b0;
     end else begin
       if (gather_start) begin
-        remaining <= slot_mask;
+        remaining <= slot_mask[31:1];
         lowest <= first_lowest;
       end else if (slot_go) begin
-        remaining <= after_remaining;
+        remaining <= after_remaining[31:1];
         lowest <= after_lowest;
       end
       if (read_go) begin
@@ -142,7 +144,6 @@ module jmem_seq #(
   // entries left after this one, at most one means the next is final
   always @(posedge clk) begin
     if (read_go) begin
-      cur_slot <= source_slot;
       cur_entry <= source_entry + 11'd1;
       cur_left <= source_left - 12'd1;
       cur_final <= (source_left[11:2] == 10'd0) & ~(source_left[1] & source_left[0]);
