@@ -122,7 +122,16 @@ proc wire_width {layer x0 y0 x1 y1} {
 # own layer that overlaps the box: the solver moves nodes along a strap to where it
 # meets a via of the next layer, up to half the strap's width from the via below.
 # Of the vias that both nodes reach, the nearest one counts.
-proc reaches {layer x y via} {
+# Shapes that touch conduct as one, so where no via is reached that way, a node also
+# reaches a via through up to two more shapes of its layer that touch in a chain (a
+# grid pad joined to a strap by a narrow bridge).
+proc touches {a b} {
+  lassign $a a_left a_bottom a_right a_top
+  lassign $b b_left b_bottom b_right b_top
+  expr {$a_left <= $b_right && $a_right >= $b_left && $a_bottom <= $b_top && $a_top >= $b_bottom}
+}
+
+proc reaches {layer x y via {hops 0}} {
   global wires bucket_size
   lassign $via left bottom right top
   if {max($left - $x, $x - $right, $bottom - $y, $y - $top, 0) <= 1000} {
@@ -132,16 +141,45 @@ proc reaches {layer x y via} {
   if {![info exists wires($key)]} {
     return 0
   }
+  set inside [list [expr {$left + 1}] [expr {$bottom + 1}] [expr {$right - 1}] [expr {$top - 1}]]
+  set front {}
   foreach box $wires($key) {
-    lassign $box box_left box_bottom box_right box_top
-    if {[holds $box $x $y] && $box_left < $right && $box_right > $left && $box_bottom < $top && $box_top > $bottom} {
-      return 1
+    if {[holds $box $x $y]} {
+      lappend front $box
     }
+  }
+  set near $wires($key)
+  if {$hops} {
+    foreach via_key [buckets [lrange $via 0 3]] {
+      if {[info exists wires($layer,$via_key)]} {
+        lappend near {*}$wires($layer,$via_key)
+      }
+    }
+  }
+  set seen $front
+  for {set hop 0} {$hop <= $hops} {incr hop} {
+    foreach box $front {
+      if {[touches $box $inside]} {
+        return 1
+      }
+    }
+    set next {}
+    foreach box $near {
+      if {$box in $seen} continue
+      foreach from $front {
+        if {[touches $box $from]} {
+          lappend next $box
+          lappend seen $box
+          break
+        }
+      }
+    }
+    set front $next
   }
   return 0
 }
 
-proc via_cuts {lower upper x0 y0 x1 y1 layer0} {
+proc via_cuts {lower upper x0 y0 x1 y1 layer0 {hops 0}} {
   global vias bucket_size
   set nearest 0
   set distance ""
@@ -156,7 +194,7 @@ proc via_cuts {lower upper x0 y0 x1 y1 layer0} {
     }
     foreach entry $vias($lower,$upper,$key) {
       lassign $entry left bottom right top cuts
-      if {![reaches $lower $x0 $y0 $entry] || ![reaches $upper $x1 $y1 $entry]} {
+      if {![reaches $lower $x0 $y0 $entry $hops] || ![reaches $upper $x1 $y1 $entry $hops]} {
         continue
       }
       set away [expr {min(max($left - $x0, $x0 - $right, $bottom - $y0, $y0 - $top, 0),
@@ -166,6 +204,9 @@ proc via_cuts {lower upper x0 y0 x1 y1 layer0} {
         set nearest $cuts
       }
     }
+  }
+  if {!$nearest && !$hops} {
+    return [via_cuts $lower $upper $x0 $y0 $x1 $y1 $lower 2]
   }
   return $nearest
 }
