@@ -155,3 +155,8 @@ entries, which is more than the buffer holds at depths 6 and 7, so it cannot
 pass there. With the repaired sequencer both 64-entry lists still take 185
 cycles at depth 7, as in the first trial, and depth 8 remains the smallest
 depth that meets 180.
+
+The same sweep was run again on ``fb6530e``, whose top RTL keeps no register
+equal to another (``runs/equal_registers.rst``), in a scratch folder of its
+own (``scripts/rob_depth.sh /tmp/robdepth_fb/sweep 6 7 8 10 12 16``). Every
+figure and every error line was the same as on ``b3a7fcd``.
