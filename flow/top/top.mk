@@ -202,18 +202,14 @@ TOP_ECO_HOLD_MARGIN ?= 0.08
 # against +0.371 ns at release 1.0.
 TOP_ECO_SETUP_MARGIN ?= 0.4
 TOP_ECO_HOLD_SESSIONS ?= func:fast shift:fast
-# Shift-mode setup is repaired first, on the routed layout, in a session of its own. The
-# shift SDC gives every port 16 ns of the 40 ns shift clock, so the worst paths at the
-# slow corner are the nbr_data outputs behind the east skid buffer's select registers,
-# through a tree of sg13g2_buf_1 from the placement's design repair. That tree holds
-# about 1.2 ns in func mode, so no func repair reaches it, and its delay moved with each
-# placement (release 1.0 +20.127 ns, release 1.1 +20.055). Each entry is
-# mode:corner:margin. At the fast corner the worst shift paths are the partitions' scan
-# inputs, where the partition's present view sets 0.21 ns more setup than release 1.0's
-# view did. A fast-corner session stopped with RSZ-0074 (no global route to five of the
-# six pins of a select-tree net) and, until then, had taken those paths from 22.201 to
-# 22.252 ns by sizing alone, so none runs there.
-TOP_ECO_SETUP_SESSIONS ?= shift:slow:20.6
+# No setup session runs by default. Once sign-off times scan_en, the shift setup figure
+# is set by the scan enable's own paths (about +14 ns at the slow corner), which a shift
+# session leaves alone, so a session cannot raise it. On the routed top of fb6530e the
+# shift session at the slow corner stopped with RSZ-0074 (no global route to one of two
+# pins of u_axil/_337_) while rebuffering. Each entry is mode:corner:margin; shift:slow:20.6
+# sized the nbr_data output paths of the east skid buffer up by about 0.4 ns on earlier
+# layouts (runs/shift_setup.rst).
+TOP_ECO_SETUP_SESSIONS ?=
 TOP_ECO_ROUTE_PASSES ?= 8
 TOP_FINAL_VIEWS ?= build/jmem_bank/views_final
 TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib \
