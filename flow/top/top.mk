@@ -251,7 +251,9 @@ top-eco: top-route
 	    step=$$((step + 1)); \
 	  done; \
 	  cp $(TOP_BUILD)/eco/eco_$$step.odb $(TOP_BUILD)/eco.odb)
-	grep -h -E 'FLW-097[0-6]|FLW-1020|worst slack|RSZ-00(32|40|51)' $(TOP_BUILD)/eco/setup_*.log $(TOP_BUILD)/eco/eco_*.log
+	@for log in $(TOP_BUILD)/eco/setup_*.log $(TOP_BUILD)/eco/eco_*.log; do \
+	  [ ! -f $$log ] || grep -h -E 'FLW-097[0-6]|FLW-1020|worst slack|RSZ-00(32|40|51)' $$log || true; \
+	done
 
 # the flow's final report and netlist, extraction by corner, then timing of both modes,
 # each corner in a session of its own
