@@ -76,7 +76,30 @@ set setup_before [worst_slack -max]
 utl::info FLW 974 [format "eco %s: %s %s before, setup %.3f ns, hold %.3f ns" \
   $repair $mode $corner $setup_before $hold_before]
 
-if {[dict get [list hold $hold_before setup $setup_before] $repair] >= $margin} {
+# register pins reached straight from a port with less hold slack than the margin
+# Flat timing over both levels takes the port delays from a register nearer the flat
+# design's mean clock arrival. On the layout of fb6530e it read rec_data[32] to its
+# register 0.044 ns tighter at the fast corner than this session did, and the kit's
+# Liberty 0.1.4 took another 0.043 ns, so the path missed by 0.006 ns there. Such a
+# register input gets a delay cell at its pin when its hold slack is below
+# ECO_PORT_HOLD_MARGIN.
+proc port_hold_pins {margin} {
+  set pins [dict create]
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+set port_short 0
+if {$repair eq "hold" && [info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+  set port_short [llength [port_hold_pins $::env(ECO_PORT_HOLD_MARGIN)]]
+}
+
+if {[dict get [list hold $hold_before setup $setup_before] $repair] >= $margin && !$port_short} {
   write_db $::env(ECO_DB)
   utl::info FLW 975 "eco $repair: nothing to repair"
   exit
@@ -122,6 +145,22 @@ if {$repair eq "setup"} {
 } else {
   repair_timing -hold -hold_margin $margin -verbose
 }
+
+# port inputs to their registers
+if {$repair eq "hold" && [info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+  set count 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin [port_hold_pins $::env(ECO_PORT_HOLD_MARGIN)] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_port_delay_${mode}_$count -net_name eco_port_delay_net_${mode}_$count
+    incr count
+  }
+  utl::info FLW 1051 [format "eco hold: %d delay cells at register inputs from ports, hold %.3f ns" \
+    $count [worst_slack -min]]
+}
+
 utl::info FLW 1020 [format "eco %s: %s %s after, setup %.3f ns, hold %.3f ns (placement parasitics on new nets)" \
   $repair $mode $corner [worst_slack -max] [worst_slack -min]]
 set locked {}

@@ -202,6 +202,10 @@ TOP_ECO_HOLD_MARGIN ?= 0.08
 # against +0.371 ns at release 1.0.
 TOP_ECO_SETUP_MARGIN ?= 0.4
 TOP_ECO_HOLD_SESSIONS ?= func:fast shift:fast
+# Register inputs reached straight from a port are held to 0.13 ns in the hold sessions,
+# by a delay cell at the register pin, since flat timing reads those paths tighter
+# (eco_session.tcl).
+TOP_ECO_PORT_HOLD_MARGIN ?= 0.13
 # No setup session runs by default. Once sign-off times scan_en, the shift setup figure
 # is set by the scan enable's own paths (about +14 ns at the slow corner), which a shift
 # session leaves alone, so a session cannot raise it. On the routed top of fb6530e the
@@ -215,7 +219,7 @@ TOP_FINAL_VIEWS ?= build/jmem_bank/views_final
 TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_bank_$(corner).lib \
   $(TOP_FINAL_VIEWS)/jmem_bank_$(corner)_min.lib)
 top-eco: top-route
-	@echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_SESSIONS) $(TOP_ECO_SETUP_SESSIONS) $(TOP_ECO_ROUTE_PASSES)" > $(TOP_BUILD)/eco_args.txt
+	@echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_SESSIONS) $(TOP_ECO_SETUP_SESSIONS) $(TOP_ECO_ROUTE_PASSES) $(TOP_ECO_PORT_HOLD_MARGIN)" > $(TOP_BUILD)/eco_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/eco.key,route,$(TOP_CONFIG), \
 	  $(TOP_BUILD)/route.key flow/top/eco.tcl flow/top/eco_session.tcl flow/top/antenna_margin.tcl flow/top/eco_route.tcl flow/top/eco_stacks.txt flow/top/bank_min_views.tcl $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES) \
 	  $(TOP_BUILD)/eco_args.txt, \
@@ -242,7 +246,7 @@ top-eco: top-route
 	  for session in $(TOP_ECO_HOLD_SESSIONS); do \
 	    mode=$${session%:*}; corner=$${session#*:}; \
 	    $(TOP_PNR) BANK_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run RUN_SCRIPT=$(abspath flow/top/eco_session.tcl) \
-	      RUN_LOG_NAME_STEM=eco_hold_$${mode}_$$corner CORNERS=$$corner ECO_REPAIR=hold ECO_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	      RUN_LOG_NAME_STEM=eco_hold_$${mode}_$$corner CORNERS=$$corner ECO_REPAIR=hold ECO_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) \
 	      ECO_SOURCE_DB=$(abspath $(TOP_BUILD))/eco/eco_$$step.odb ECO_DB=$(abspath $(TOP_BUILD))/eco/eco_$$((step + 1)).odb \
 	      ECO_SPEF=$(abspath $(TOP_BUILD))/eco/hold_$$step ECO_SDC=$(abspath constraints/jmem_$$mode.sdc) \
 	      ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
