@@ -86,3 +86,70 @@ against 1,273 s for the failing check on the old layout:
    * - macro inputs
      - 1,476 of 1,476
      - 1,476 of 1,476
+
+Layout of ``fb6530e``
+=====================
+
+The top was built again from its RTL in a clean clone with ``build/``
+linked to a new folder under ``/var/cache`` (``make top-route`` at
+``fb6530e``). The partition's stages were kept by their content keys from the
+partition built at ``caeaba3``, copied in beforehand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis to global routing
+     - 611
+     - no overflow; setup repair at global routing ended at +0.285 ns against
+       its 0.5 ns margin (+0.166 ns on the layout of ``b3a7fcd``)
+   * - detailed routing
+     - 11,363
+     - 0 violations after 22 passes, and again after each of two antenna
+       rounds (6,726 s on the layout of ``b3a7fcd``)
+
+Two runs of the ECO stopped before the layout was finished:
+
+- The shift-mode setup session at the slow corner stopped in rebuffering::
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_axil/_688_/Y'
+     and net 'u_axil/_337_' at grid (68400, 1040400): found route to 1 pins, expected 2
+
+  The session only raised the shift setup of the ``nbr_data`` outputs. With
+  ``scan_en`` timed, the shift figure is set by the scan enable's own paths
+  (+14.58 ns at the slow corner in the flow's final timing), which the session
+  leaves alone, so it no longer runs (``d0ba011``).
+- Without a setup session the ECO itself ended clean, and the grep that
+  summarizes its logs then stopped make on the missing setup logs
+  (``497daf0``).
+
+The ECO then removed the listed ``VSS`` rail via stack, added three clock
+leaf buffers, 15 hold buffers and four upsized cells at both corners, two
+diodes at cell inputs within 5% of the antenna rule, and 13 hold buffers in
+the ``func`` session at the fast corner. Every routing ended with no
+violation. The flow's final timing read func setup +0.530 ns at the slow
+corner, hold +0.080 ns at the fast corner, and shift setup +14.582 and
++20.237 ns.
+
+Flat timing on the kit's Liberty
+================================
+
+On that layout ``make check-flat-timing-kit`` failed, while the flow's
+Liberty passed and so did sign-off's ``slack``::
+
+   FLAT TIMING FAIL: func_fast: hold slack -0.006 ns, total -0.015 ns
+   FLAT TIMING FAIL: shift_fast: hold slack -0.001 ns, total -0.001 ns
+
+The four failing paths run from ``rec_data`` ports through their input
+buffers to the ``u_rec_in`` port registers. Sign-off read the worst of them
+(``rec_data[32]``) at +0.081 ns, flat timing on the flow's Liberty at +0.037
+ns and on the kit's 0.1.4 at -0.006 ns. The port delays of both are taken
+from the register whose clock arrival is nearest the mean, and over the flat
+design that register lies 0.044 ns earlier for this path than over the top
+alone. The hold sessions therefore give every register input that a port
+reaches with less than 0.13 ns of hold a delay cell at its pin
+(``TOP_ECO_PORT_HOLD_MARGIN``, ``26da35d``). In the ``func`` session at the
+fast corner that placed 17 cells (``sg13g2_dlygate4sd1_1``) before
+``u_rec_in`` registers and one scan input.

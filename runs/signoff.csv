@@ -8,18 +8,18 @@ jmem,bench_stride32_list64_cycles,156
 jmem,bench_workload_end_ns,85018
 jmem,bench_workload_records,4961
 jmem,bench_workload_start_ns,42998
-jmem,cell_area_um2,529270
+jmem,cell_area_um2,523110
 jmem,core_area_um2,8.18548e+06
 jmem,die_area_um2,8.31251e+06
 jmem,excepted_endpoints,0
 jmem,exceptions,3
-jmem,hold_slack_ns,0.080368
+jmem,hold_slack_ns,0.080102
 jmem,period_ns,8.47
-jmem,power_mw,207.601
-jmem,setup_slack_ns,0.441647
-jmem,synth_cells,22411
+jmem,power_mw,207.587
+jmem,setup_slack_ns,0.530462
+jmem,synth_cells,22430
 jmem,timed_endpoints,22403
-jmem,wire_length_um,3.50515e+06
+jmem,wire_length_um,3.45256e+06
 jmem_bank,bench_cycles,4523
 jmem_bank,bench_saturated_read_cycles,913
 jmem_bank,bench_workload_credit_stalls,0
