@@ -153,3 +153,60 @@ reaches with less than 0.13 ns of hold a delay cell at its pin
 (``TOP_ECO_PORT_HOLD_MARGIN``, ``26da35d``). In the ``func`` session at the
 fast corner that placed 17 cells (``sg13g2_dlygate4sd1_1``) before
 ``u_rec_in`` registers and one scan input.
+
+Sign-off of the present layout
+==============================
+
+``signoff run signoff/jmem.toml --record`` ran first on the layout of
+``497daf0`` (the ECO without port delay cells) and passed every check, the
+kit's extra DRC rules included (SIGNOFF PASS, 30 checks, 2,554 s). Its top rows of ``runs/signoff.csv`` were committed in
+``a652020``. The own checks on it passed except two: flat timing on the
+kit's Liberty (above) and the flat antenna check (below).
+
+The ECO was then run again at ``26da35d`` in a copy of the routed build, and
+at ``a652020`` each level's ``signoff run --release`` ran on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Command
+     - Wall time
+     - Result
+   * - ``signoff run signoff/jmem_bank.toml --release``
+     - 454 s
+     - SIGNOFF PASS, 30 passed, lock and record compared
+   * - ``signoff run signoff/jmem.toml --release``
+     - 1,463 s
+     - SIGNOFF PASS, 31 passed, lock and record (23 of 23) compared
+   * - ``make check-scan check-xprop check-xprop-final check-floorplan-top check-floorplan-bank``
+     - not timed
+     - pass (2 and 10 chains, 16 and 10 floorplan items)
+   * - ``make check-antenna-flat``
+     - 1,760 s
+     - **fails**: 8 markers on one net
+   * - ``make check-flat-timing check-flat-timing-kit check-clock-tree``
+     - not timed
+     - pass: flow's Liberty func +0.511 setup and +0.079 hold, kit's Liberty +0.257 and +0.049 (-0.006 before the port delay cells); clock insertion 3.708 ns, skew 0.660 ns at the slow corner
+   * - ``make check-em report-power``
+     - not timed
+     - pass: worst current density 0.445 of the budget (top VDD Metal1), every line judged; worst drop at 1.25 times 4.61 mV on the top and 4.94 mV with the partition added, against 24 mV
+
+A first top ``--release`` ran beside the partition's, whose run empties
+``build/signoff/jmem_bank`` when it starts. Its ``power`` check then took the
+partition's power from Liberty alone, so it was stopped and run again once
+the partition's run had ended. The table gives the second run.
+
+The flat antenna check reads, on both ECOs::
+
+   ANTENNA FAIL: crossing net net17692 (partition pin u_bank0/req_data[77]) at Metal4,
+   Ant.b_Metal4 ratio 216.1, gates u_bank0/hold8580/A
+     per layer: m1_ratio 2.8 m2_ratio 12.9 m3_ratio 31.3 m4_ratio 169.0
+
+The net is a write data bit from the band into the northwest partition, whose
+only gate is the partition's hold buffer at that pin. Why the diode that the
+top places beside every partition input leaves the ratio above 200 on this
+net was not examined. Sign-off's ``antenna`` check cannot see the
+partition's side of the net. The miss stands in ``signoff/pending``. It was
+not repaired in this build, because a repair needs another ECO, extraction
+and sign-off of the top.

@@ -730,3 +730,43 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0
      - 529,270 cells, 88.09% utilization
      - `repair_layout <repair_layout.rst>`_, SIGNOFF FAIL on ``rtl`` only (29 passed); 32,042 placed cells; skew 0.592; check-em and report-power fail on four unjudged ``VDD`` via lines
+   * - jmem
+     - global routing, RTL without equal registers
+     - ``make top-route TOP_CPUS=0-7`` at ``fb6530e`` in a clean clone
+     - +0.285 (0.5 margin)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `equal_registers <equal_registers.rst>`_, ``signoff run --only rtl`` on the placed top: every item passes
+   * - jmem
+     - detailed routing
+     - as above
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - `equal_registers <equal_registers.rst>`_, 11,363 s, two antenna rounds
+   * - jmem
+     - ECO, final and sign-off
+     - ``make top-gds`` at ``d0ba011`` and ``497daf0``, ``signoff run signoff/jmem.toml --record``
+     - +0.530
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 523,110 cells
+     - `equal_registers <equal_registers.rst>`_, SIGNOFF PASS (30); flat hold on the kit's Liberty -0.006 ns; flat antenna 8 markers on one net
+   * - jmem
+     - ECO with port delay cells, final and ``--release``
+     - ``make top-gds`` at ``26da35d``, ``signoff run --release`` at ``a652020``
+     - +0.531
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 523,367 cells, 88.02% utilization
+     - `equal_registers <equal_registers.rst>`_, SIGNOFF PASS (31) at both levels; flat antenna 8 markers on one net (216.1 on Metal4)
