@@ -210,3 +210,8 @@ net was not examined. Sign-off's ``antenna`` check cannot see the
 partition's side of the net. The miss stands in ``signoff/pending``. It was
 not repaired in this build, because a repair needs another ECO, extraction
 and sign-off of the top.
+
+``make handoff``, ``make check-handoff`` (``HANDOFF_CPUS=9-12
+HANDOFF_THREADS=4``) and ``make port-times`` then ran on the same build and
+exited 0; ``check-handoff`` passed its 42 sessions. Their outputs were not
+committed, since the build is not released.
