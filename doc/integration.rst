@@ -436,8 +436,9 @@ high again.
      - partitions cleared
    * - ``L+9``
      - top out of reset, ``rec_ready`` and ``list_ready`` high again
-   * - ``L+9`` or ``L+10``
-     - first ``aclk`` edge at which the slave raises a ready for any access
+   * - ``L+9`` or ``L+10`` at the earliest
+     - first ``aclk`` edge at which the slave raises a ready for any access,
+       once no earlier access is still being served
    * - ``L+11``
      - partitions out of reset
 

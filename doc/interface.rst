@@ -656,7 +656,8 @@ holds either way.
        raises that write's ``s_axil_bvalid``.
    * - AXI access when a core reset is pending or active
      - No ready is raised while ``rst_req`` or a quiesce stage is high, except
-       ``s_axil_arready`` for a STATUS read, which returns CORE_RESET = 1.
+       ``s_axil_arready`` for a STATUS read, whose CORE_RESET bit follows the
+       STATUS table.
        Other accesses wait without a handshake and are served after the
        reset. A waiting write does not block STATUS reads. A waiting read of
        another register blocks the read channel until the reset ends. An
