@@ -221,7 +221,7 @@ TOP_FINAL_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jmem_b
 top-eco: top-route
 	@echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_SESSIONS) $(TOP_ECO_SETUP_SESSIONS) $(TOP_ECO_ROUTE_PASSES) $(TOP_ECO_PORT_HOLD_MARGIN)" > $(TOP_BUILD)/eco_args.txt
 	$(call keyed_stage,$(TOP_BUILD)/eco.key,route,$(TOP_CONFIG), \
-	  $(TOP_BUILD)/route.key flow/top/eco.tcl flow/top/eco_session.tcl flow/top/antenna_margin.tcl flow/top/eco_route.tcl flow/top/eco_stacks.txt flow/top/bank_min_views.tcl $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES) \
+	  $(TOP_BUILD)/route.key flow/top/eco.tcl flow/top/eco_session.tcl flow/top/antenna_margin.tcl flow/top/eco_route.tcl flow/top/eco_stacks.txt flow/top/bank_min_views.tcl $(TOP_FINAL_SCRIPTS) $(TOP_FINAL_VIEW_FILES) $(TOP_FINAL_VIEWS)/jmem_bank.lef \
 	  $(TOP_BUILD)/eco_args.txt, \
 	  $(TOP_BUILD)/eco.odb, \
 	  rm -rf $(TOP_BUILD)/eco; mkdir -p $(TOP_BUILD)/eco; \
