@@ -770,3 +770,23 @@ clocks. Area is the standard-cell and macro area of the level.
      - 0
      - 523,367 cells, 88.02% utilization
      - `equal_registers <equal_registers.rst>`_, SIGNOFF PASS (31) at both levels; flat antenna 8 markers on one net (216.1 on Metal4)
+   * - jmem
+     - ECO with the partition inputs' inside antenna ratio
+     - ``make top-gds`` at ``6d1cc2d`` before its filter fix
+     - stopped
+     - stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `partition_antenna <partition_antenna.rst>`_, ``invalid command name "NULL"`` after the first margin round
+   * - jmem
+     - ECO, final and ``--release``
+     - ``make top-gds`` at ``6d1cc2d``, ``signoff run --release`` at ``d348955``
+     - +0.531
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 523,373 cells, 88.02% utilization
+     - `release_1_4 <release_1_4.rst>`_, SIGNOFF PASS (31) at both levels (partition 30); flat antenna 0 markers
