@@ -11,11 +11,13 @@ southwest corner. Signal formats and the behaviour at every port are given in
 `Interface <interface.rst>`_, and the floorplan, clocking and reset design in
 the `specification <plan.rst>`_.
 
-Every measured figure in these notes comes from release 1.3, a ``make
-signoff`` on a clean checkout of commit ``d872d6b`` with an empty ``build/``
-(built in three parts, each stage kept by the content of its inputs),
-followed by ``make handoff``, ``make check-handoff`` and ``make port-times`` on
-that build. The release run is recorded in ``runs/release_1_3.rst``.
+Every measured figure in these notes comes from release 1.4, commit
+``d348955``, which was built in stages. The partition and the top's flow
+through detailed routing were built at earlier commits with the same inputs
+and kept by their stage keys, and the top's ECO, fill, extraction, timing and
+GDS were run at ``6d1cc2d``. Both levels' ``--release`` sign-off runs, the own
+checks, ``make handoff``, ``make check-handoff`` and ``make port-times`` were
+then run at ``d348955``. The release run is recorded in ``runs/release_1_4.rst``.
 
 
 Ports and placement
@@ -140,7 +142,7 @@ In ``shift`` mode ``scan_clk`` (40 ns, 25 MHz) enters on ``clk``, with
 The block's clock tree has an insertion delay of at most 5.1 ns from the
 ``clk`` port to any flop or macro, and a skew of at most 0.7 ns, for balancing
 with the neighbors. Flat timing over both levels (``make check-clock-tree``,
-release 1.3) measures it over all 11,753 clock pins, derated.
+release 1.4) measures it over all 11,891 clock pins, derated.
 
 .. list-table:: Clock insertion from the ``clk`` port, flat (ns)
    :header-rows: 1
@@ -152,21 +154,20 @@ release 1.3) measures it over all 11,753 clock pins, derated.
      - Partition registers, latest
      - SRAM macros, earliest to latest
    * - slow
-     - 2.675
-     - 3.571
-     - 0.614
-     - 3.308
-     - 2.784 to 3.174
+     - 2.759
+     - 3.708
+     - 0.659
+     - 3.518
+     - 2.884 to 3.310
    * - fast
-     - 1.203
-     - 1.629
-     - 0.299
-     - 1.472
-     - 1.276 to 1.469
+     - 1.245
+     - 1.700
+     - 0.324
+     - 1.553
+     - 1.298 to 1.500
 
-The latest pin at both corners is a reorder-buffer register
-(``u_rob/g_entry[6].word[148]`` at the slow corner, ``u_rob/g_entry[0].word[135]``
-at the fast corner) at the band's centre.
+The latest pin at both corners is the same reorder-buffer register in the
+band, ``u_rob/g_entry[4].word[103]``.
 
 
 Timing at the ports
@@ -177,7 +178,7 @@ neighbours must drive an input, the window in which an output changes, and the
 clock arrival at the group's port registers. All times are in ns from the
 clock edge at the ``clk`` port and are timed flat, on both levels' final
 netlists and SPEF with the ``func`` constraints and 5% OCV (``make
-port-times``, release 1.3). An input must arrive no later than the latest
+port-times``, release 1.4). An input must arrive no later than the latest
 time and must not change before the earliest time. An output's data arrives
 between its earliest and latest time. The register arrivals are the derated
 early and late arrivals at the clock pins of every first register behind an
@@ -200,177 +201,177 @@ input and every last register ahead of an output. The clock gate that takes
    * - west inputs (293 timed)
      - ``clk``
      - slow
-     - 8.245
-     - 2.360
-     - 2.704
-     - 2.989
-     - 3.011
-     - 3.184
+     - 8.455
+     - 2.547
+     - 2.946
+     - 3.256
+     - 3.283
+     - 3.453
    * -
      -
      - typ
-     - 8.397
-     - 1.590
-     - 1.764
-     - 1.950
-     - 1.969
-     - 2.104
+     - 8.598
+     - 1.724
+     - 1.928
+     - 2.131
+     - 2.154
+     - 2.297
    * -
      -
      - fast
-     - 8.451
-     - 1.132
-     - 1.214
-     - 1.342
-     - 1.360
-     - 1.484
+     - 8.640
+     - 1.245
+     - 1.331
+     - 1.472
+     - 1.494
+     - 1.629
    * - ``nbr_ready``
      - ``clk``
      - slow
-     - 9.900
-     - 2.325
-     - 2.796
-     - 3.091
-     - 3.091
-     - 3.091
+     - 9.759
+     - 2.253
+     - 2.949
+     - 3.260
+     - 3.260
+     - 3.260
    * -
      -
      - typ
-     - 9.404
-     - 1.597
-     - 1.834
-     - 2.027
-     - 2.027
-     - 2.027
+     - 9.324
+     - 1.568
+     - 1.925
+     - 2.127
+     - 2.127
+     - 2.127
    * -
      -
      - fast
-     - 9.105
-     - 1.171
-     - 1.284
-     - 1.419
-     - 1.419
-     - 1.419
+     - 9.055
+     - 1.150
+     - 1.335
+     - 1.475
+     - 1.475
+     - 1.475
    * - east outputs (198)
      - ``clk``
      - slow
-     - 6.267
-     - 3.415
-     - 2.777
-     - 3.069
-     - 3.090
-     - 3.110
+     - 6.749
+     - 3.557
+     - 2.860
+     - 3.161
+     - 3.192
+     - 3.270
    * -
      -
      - typ
-     - 4.030
-     - 2.225
-     - 1.822
-     - 2.014
-     - 2.037
-     - 2.054
+     - 4.234
+     - 2.324
+     - 1.892
+     - 2.091
+     - 2.115
+     - 2.139
    * -
      -
      - fast
-     - 2.800
-     - 1.529
-     - 1.271
-     - 1.405
-     - 1.415
-     - 1.429
+     - 2.815
+     - 1.607
+     - 1.316
+     - 1.455
+     - 1.475
+     - 1.500
    * - ``rec_ready``, ``list_ready``
      - ``clk``
      - slow
-     - 4.869
-     - 3.483
-     - 2.721
-     - 3.007
-     - 3.108
-     - 3.209
+     - 5.191
+     - 3.741
+     - 2.943
+     - 3.253
+     - 3.292
+     - 3.330
    * -
      -
      - typ
-     - 3.117
-     - 2.231
-     - 1.775
-     - 1.962
-     - 2.043
-     - 2.123
+     - 3.293
+     - 2.396
+     - 1.922
+     - 2.124
+     - 2.157
+     - 2.189
    * -
      -
      - fast
-     - 2.110
-     - 1.528
-     - 1.236
-     - 1.366
-     - 1.433
-     - 1.499
+     - 2.211
+     - 1.637
+     - 1.335
+     - 1.476
+     - 1.504
+     - 1.533
    * - AXI4-Lite inputs (53 timed)
      - ``aclk``
      - slow
-     - 17.176
-     - 1.639
-     - 2.966
-     - 3.278
-     - 3.287
-     - 3.303
+     - 16.606
+     - 1.758
+     - 3.277
+     - 3.622
+     - 3.632
+     - 3.639
    * -
      -
      - typ
-     - 17.122
-     - 1.154
-     - 1.949
-     - 2.154
-     - 2.160
-     - 2.170
+     - 16.789
+     - 1.234
+     - 2.157
+     - 2.384
+     - 2.391
+     - 2.396
    * -
      -
      - fast
-     - 17.041
-     - 0.841
-     - 1.353
-     - 1.496
+     - 16.838
+     - 0.897
      - 1.501
-     - 1.507
+     - 1.659
+     - 1.665
+     - 1.669
    * - AXI4-Lite outputs (39 timed)
      - ``aclk``
      - slow
-     - 4.462
-     - 3.510
-     - 2.966
-     - 3.278
-     - 3.288
-     - 3.299
+     - 4.987
+     - 3.906
+     - 3.279
+     - 3.624
+     - 3.634
+     - 3.640
    * -
      -
      - typ
-     - 2.874
-     - 2.285
-     - 1.949
-     - 2.154
-     - 2.160
-     - 2.168
+     - 3.211
+     - 2.544
+     - 2.159
+     - 2.386
+     - 2.393
+     - 2.396
    * -
      -
      - fast
-     - 1.951
-     - 1.575
-     - 1.353
-     - 1.496
-     - 1.500
-     - 1.506
+     - 2.177
+     - 1.753
+     - 1.503
+     - 1.661
+     - 1.666
+     - 1.669
 
 The east neighbour's capture registers should be clocked near the east
-outputs' register arrival (3.12 ns late mean at the slow corner, 1.44 ns at
+outputs' register arrival (3.192 ns late mean at the slow corner, 1.475 ns at
 the fast corner), and the west neighbours' launch registers near the west
-inputs' (3.05 ns and 1.38 ns). With those trees, the slow corner leaves the
-east neighbour 8.47 - 0.25 - (6.30 - 3.12) = 5.04 ns for its own path and
+inputs' (3.283 ns and 1.494 ns). With those trees, the slow corner leaves the
+east neighbour 8.47 - 0.25 - (6.749 - 3.192) = 4.663 ns for its own path and
 setup, against the 3.4 ns budget of the specification.
 
 Sign-off measures the same registers against the mean of all port registers
-of a clock. At ``clk`` the means are 3.038, 1.991 and 1.384 ns (slow, typ,
-fast) and the spread 0.158, 0.106 and 0.085 ns against 0.5 ns. At ``aclk``
-they are 3.163, 2.084 and 1.449 ns with a spread of 0.016 ns or less.
+of a clock. At ``clk`` the means are 3.178, 2.084 and 1.449 ns (slow, typ,
+fast) and the spread 0.167, 0.103 and 0.102 ns against 0.5 ns. At ``aclk``
+they are 3.459, 2.277 and 1.586 ns with a spread of 0.010 ns or less.
 
 The Liberty views time the same ports from the top's own database. Each
 corner has a max view ``jmem_CORNER.lib`` and a min view
@@ -378,13 +379,13 @@ corner has a max view ``jmem_CORNER.lib`` and a min view
 ``read_liberty -min`` of that corner, applying its own 5% OCV derate to the
 arcs (``flow/handoff/README.rst``). ``make check-handoff`` times every port
 from the views and flat, in both modes and at every corner, and fails if a
-view is optimistic by more than 10 ps. On release 1.3 no port is
-optimistic, and the views are pessimistic by up to 0.28 ns on the AXI4-Lite
+view is optimistic by more than 10 ps. On release 1.4 no port is
+optimistic, and the views are pessimistic by up to 0.31 ns on the AXI4-Lite
 inputs, where flat timing credits the common clock path through the ``aclk``
-gate, by up to 1.49 ns on the resets in ``func`` mode, since one view serves
-both modes, by up to 0.31 ns in hold at the test inputs, and by up to 0.14 ns
-elsewhere. Hold and setup at the ports may be taken from the views,
-or from the table above.
+gate, by up to 1.39 ns on the resets in ``func`` mode, since one view serves
+both modes, by up to 0.27 ns in hold and 0.15 ns in setup at the test inputs,
+and by up to 0.13 ns elsewhere. Hold and setup at the ports may be taken
+from the views, or from the table above.
 
 
 Resets
@@ -474,17 +475,17 @@ are tied inactive.
      - Flops
    * - 0, 1
      - top logic
-     - 1,907 and 1,908
+     - 1,936 and 1,937
    * - 2 and 3, 4 and 5, 6 and 7, 8 and 9
      - ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``
-     - 990 each
+     - 1,000 each
 
 A test runs as follows.
 
 #. Hold ``test_mode`` at 1 for the whole test and ``rst_n`` and ``aresetn``
    at 1. With ``test_mode`` at 1 the reset synchronizers are bypassed and
    every register's reset follows its pin directly.
-#. Shift with ``scan_en`` at 1 and ``clk`` at 25 MHz (40 ns) for 1,908 cycles
+#. Shift with ``scan_en`` at 1 and ``clk`` at 25 MHz (40 ns) for 1,937 cycles
    to load every chain. Every clock gate passes the clock while ``scan_en`` is
    1, so ``aclk`` follows ``clk``. ``aclk_en`` is not used during shift.
 #. Capture with ``scan_en`` at 0 for one or more ``clk`` cycles. Capture uses
@@ -494,7 +495,7 @@ A test runs as follows.
 Only shift is a timing mode (``shift``, ``scan_clk`` of 40 ns). Capture at
 speed is timed as ``func`` mode. ``make check-scan`` shifts a pseudo-random pattern with one marker bit
 through every chain of the final netlists and compares it at the outputs
-(release 1.3: 10 chains, 3,897 cycles, no mismatch and no unknown bit).
+(release 1.4: 10 chains, 3,955 cycles, no mismatch and no unknown bit).
 
 
 Spare cells
@@ -552,10 +553,10 @@ placement sets the number of groups, at about 1% of the final cells.
      -
      - 20 (4 x 5)
      - 34 (17 x 2)
-   * - Spare cells (share of release 1.3's cells)
+   * - Spare cells (share of release 1.4's cells)
      -
-     - 200 (1.0%)
-     - 340 (1.0%)
+     - 200 (1.1%)
+     - 340 (1.1%)
 
 The last gate of a group is the level's most common logic cell outside the
 rest of the mix. Each cell is named ``spare_NN_INSTANCE``, where ``NN`` is the
@@ -574,9 +575,9 @@ on the net of the same name with ``_net`` added), as it does for every other
 constant pin. A metal-only change takes a spare input off its tie net. Outputs
 are left open. The spare flop is clocked from
 ``clk``, takes its scan enable from the nearest branch of ``scan_en`` and is
-stitched into its chain like any other flop, so the partition's chains hold
-1,000 flops each and the top's 1,924 and 1,925. Its ``D`` is tied low, so it
-captures 0 in test.
+stitched into its chain like any other flop, so the chain lengths in the scan
+chain table include the spare flops. Its ``D`` is tied low, so it captures 0
+in test.
 
 ``make bank-place`` and ``make top-place`` write the group positions to
 ``build/jmem_bank/spare_cells.txt`` and ``build/jmem/spare_cells.txt``, one
@@ -593,9 +594,9 @@ five 20 x 20 um taps per rail. VDD and VSS taps lie side by side. TopMetal2
 carries only supply over the block.
 
 The figures below are static analysis at the peak workload (a sustained
-gather with all four predictors busy while records arrive every cycle), 204.23
-mW at 1.2 V for the block and 43.45 mW for each partition, from the sign-off
-runs of release 1.3 and their report at 1.25 times that power (``make
+gather with all four predictors busy while records arrive every cycle), 207.62
+mW at 1.2 V for the block and 44.02 mW for each partition, from the sign-off
+runs of release 1.4 and their report at 1.25 times that power (``make
 report-power``, ``build/reports/power/``). Static drop and current are linear
 in the load.
 
@@ -609,34 +610,34 @@ in the load.
      - VSS current, 1.0 / 1.25 (mA)
    * - north, west
      - (886.08, 2,319.36)
-     - 39.27 / 49.09
+     - 39.54 / 49.43
      - (886.08, 2,279.36)
-     - 39.37 / 49.22
+     - 40.27 / 50.34
    * - north, east
      - (2,638.08, 2,319.36)
-     - 37.97 / 47.47
+     - 36.89 / 46.11
      - (2,638.08, 2,279.36)
-     - 37.59 / 46.99
+     - 36.38 / 45.48
    * - south, west
      - (886.08, 79.36)
-     - 38.72 / 48.39
+     - 38.68 / 48.34
      - (886.08, 39.36)
-     - 38.91 / 48.63
+     - 37.57 / 46.97
    * - south, east
      - (2,638.08, 79.36)
-     - 37.73 / 47.16
+     - 35.60 / 44.50
      - (2,638.08, 39.36)
-     - 37.26 / 46.58
+     - 33.61 / 42.01
    * - east
      - (3,504.08, 1,199.36)
-     - 16.51 / 20.64
+     - 22.30 / 27.88
      - (3,504.08, 1,159.36)
-     - 17.06 / 21.32
+     - 25.18 / 31.47
    * - all
      -
-     - 170.20 / 212.75
+     - 173.01 / 216.26
      -
-     - 170.18 / 212.73
+     - 173.01 / 216.26
 
 The metal leaving a tap is at least 10 um wide, and the chip's strap must land
 on at least that width. The drops below are measured from the taps and do not
@@ -650,39 +651,40 @@ include the chip's drop up to them.
      - Worst, 1.25 (mV)
      - Limit at 1.25
    * - ``jmem`` VDD
-     - 4.995
-     - 6.244
+     - 3.624
+     - 4.530
      - 24 mV, shared
    * - ``jmem`` VSS
-     - 5.249
-     - 6.561
+     - 3.685
+     - 4.606
      - 24 mV, shared
    * - ``jmem_bank`` VDD
-     - 1.070
-     - 1.337
+     - 0.973
+     - 1.216
      - 24 mV, shared
    * - ``jmem_bank`` VSS
-     - 0.828
-     - 1.035
+     - 0.939
+     - 1.174
      - 24 mV, shared
    * - top at a partition's pins plus that partition's worst, VDD
-     - 4.022 (``u_bank2``)
-     - 5.028
+     - 3.930 (``u_bank2``)
+     - 4.912
      - 24 mV
    * - top at a partition's pins plus that partition's worst, VSS
-     - 3.929 (``u_bank2``)
-     - 4.911
+     - 3.952 (``u_bank2``)
+     - 4.940
      - 24 mV
 
-The worst drop of the top lies in the band, on VSS at the input stage
-(44.8, 1,160.2 um) and on VDD at its centre line near x 535 um. Each partition
-draws 36.21 mA a rail at 1.0 times, spread over its 23 TopMetal1 straps.
+The worst drop of the top lies near the band's centre line, at clock leaf
+buffers, on VDD at (1,211.8, 1,178.9 um) and on VSS at (1,022.2, 1,175.2 um).
+Each partition draws 36.68 mA a rail at 1.0 times, spread over its 23
+TopMetal1 straps.
 
-Current density at 1.25 times the load is at most 0.525 of 70% of the
-technology LEF's DC limit (top, VDD Metal1 rail at 358.01, 1,179.36 um) and
-0.378 on VSS. In the partition it is at most 0.310 (VDD) and 0.312 (VSS),
-both on Metal1. The TopMetal2 metal at the west taps carries at most 0.109
-(VSS).
+Current density at 1.25 times the load is at most 0.445 of 70% of the
+technology LEF's DC limit (top, VDD Metal1 rail at 718.52, 1,179.36 um) and
+0.334 on VSS. In the partition it is at most 0.344 (VDD) and 0.281 (VSS),
+both on Metal1. The TopMetal2 metal carries at most 0.124, at the east VDD
+tap.
 
 
 Hand-off views
@@ -738,7 +740,7 @@ Standard-cell Liberty revisions
 The flow and sign-off read the standard-cell Liberty that the flow's IHP
 SG13G2 platform carries (revision 0.1.3). The kit's own library folder holds
 revision 0.1.4, which times some single-strength gates about 0.13 ns slower
-at the slow corner. The block is timed flat on both (release 1.3).
+at the slow corner. The block is timed flat on both (release 1.4).
 
 .. list-table:: Flat timing by Liberty revision (ns)
    :header-rows: 1
@@ -749,15 +751,15 @@ at the slow corner. The block is timed flat on both (release 1.3).
      - ``shift`` setup, slow
      - ``shift`` hold, fast
    * - 0.1.3 (``make check-flat-timing``)
-     - +0.366
-     - +0.069
-     - +20.237
-     - +0.069
+     - +0.511
+     - +0.079
+     - +14.718
+     - +0.079
    * - 0.1.4 (``make check-flat-timing-kit``)
-     - +0.211
-     - +0.038
-     - +20.146
-     - +0.038
+     - +0.257
+     - +0.049
+     - +14.611
+     - +0.051
 
 TNS is 0 in every session.
 
@@ -796,8 +798,9 @@ The chip must guarantee the following.
 Open items
 ==========
 
-- Flat clock skew is 0.614 ns against 0.7 ns at the slow corner, and flat
-  fast hold on Liberty 0.1.4 is +0.038 ns. Both are met with thin margins.
+- Flat clock skew is 0.659 ns against 0.7 ns at the slow corner, and flat
+  fast hold on Liberty 0.1.4 is +0.049 ns (release 1.4). Both are met with
+  thin margins.
   At release 1.2 the skew was 0.666 ns, through coupling on the clock trunk
   from nets that the ECO routed again; release 1.3's ECO routes no net beside
   it (``runs/release_1_3.rst``).

@@ -292,7 +292,7 @@ times at each port group are in ``runs/release_1_4/port_times.rst``.
      - +0.010
    * - ``jmem``
      - test_inputs
-     - 10
+     - 11
      - -0.037
      - +0.153
      - -0.023
@@ -346,83 +346,6 @@ times at each port group are in ``runs/release_1_4/port_times.rst``.
      - +0.125
      - -0.026
      - +0.030
-   * - ``jmem``
-     - west_inputs:
-     - setup
-     - +0.000
-     - +0.078
-     - +0.000
-     - +0.000
-   * - ``jmem``
-     - resets:
-     - setup
-     - +0.000
-     - +1.387
-     - +0.000
-     - +0.000
-   * - ``jmem``
-     - west_outputs:
-     - setup
-     - +0.000
-     - +0.110
-     - +0.000
-     - +0.000
-   * - ``jmem``
-     - east_outputs:
-     - setup
-     - +0.000
-     - +0.060
-     - +0.000
-     - +0.000
-   * - ``jmem``
-     - axi_inputs:
-     - setup
-     - +0.000
-     - +0.310
-     - +0.000
-     - +0.000
-   * - ``jmem``
-     - axi_outputs:
-     - setup
-     - +0.000
-     - +0.107
-     - +0.000
-     - +0.000
-   * - ``jmem``
-     - test_inputs:
-     - setup
-     - +0.000
-     - +0.272
-     - +0.000
-     - +0.000
-   * - ``jmem``
-     - test_outputs:
-     - setup
-     - +0.000
-     - +0.119
-     - +0.000
-     - +0.000
-   * - ``jmem_bank``
-     - acknowledge_outputs:
-     - setup
-     - +0.000
-     - +0.118
-     - +0.000
-     - +0.000
-   * - ``jmem_bank``
-     - return_outputs:
-     - setup
-     - +0.000
-     - +0.130
-     - +0.000
-     - +0.000
-   * - ``jmem_bank``
-     - test_outputs:
-     - setup
-     - +0.000
-     - +0.125
-     - +0.000
-     - +0.000
 
 No port of any group is optimistic. The reset ports keep the largest
 pessimism (1.387 ns at the slow corner in ``func`` mode), since one view
