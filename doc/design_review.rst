@@ -340,7 +340,9 @@ outside CI.
        over a partition with spare flops, and sign-off of the partition with
        its spare flops (equivalence, structure, clocks and gate simulation
        passing), all on the spare cells' trial build of
-       ``runs/cell_recovery.rst``. Planned: the same on the release build
+       ``runs/cell_recovery.rst``. On release 1.4 ``make check-scan``, the
+       floorplan and scan check at both levels, ``make check-clock-tree`` and
+       sign-off at both levels pass (``runs/release_1_4.rst``)
    * - Q2
      - Moving the record macros' clock earlier to save their hold cells is
        capped near 0.2 ns, since the flat skew limit of 0.7 ns counts the
@@ -353,8 +355,8 @@ outside CI.
        has the most delay per area in the kit.
      - ``make check-clock-tree`` (flat skew with the macro clock pins): 0.614
        ns on release 1.3, 0.622 ns with release 1.3's top over the spare
-       cells' trial partition (``runs/cell_recovery.rst``). Planned: the
-       release build
+       cells' trial partition (``runs/cell_recovery.rst``), 0.659 ns on
+       release 1.4 (``runs/release_1_4.rst``)
    * - Q3
      - Shared ties and fewer diodes move the partition's standard-cell area by
        about 5% and the top's by about 10%, beyond the 2% within which
@@ -368,7 +370,9 @@ outside CI.
        development builds (cell area 302,170 and 305,503 against 316,300 um2,
        ``runs/cell_recovery.rst``). The partition of ``fdeb4c3`` was recorded
        with ``--record`` and then passed the ``record`` check (19 of 19,
-       ``runs/repair_layout.rst``). Planned: the same for the top
+       ``runs/repair_layout.rst``). The top was recorded on the layout of
+       ``497daf0`` (``a652020``), and release 1.4 passed the ``record`` check at
+       both levels (19 of 19 and 23 of 23, ``runs/release_1_4.rst``)
    * - Q4
      - The top's TopMetal1 straps over the mirrored east partitions lie about
        24 um east of the band's straps modulo the 75.6 um pitch, so joining them
@@ -379,8 +383,10 @@ outside CI.
        shape with the partition straps north and south of it.
      - TopMetal1 offsets of the floorplan log (west 5.00 um, east 26.12 um from
        the column's edge; ``runs/grid_west.rst``) and the grid step's
-       band-crossing and via-stack checks. Planned: IR and EM of a routed top
-       with the joined straps
+       band-crossing and via-stack checks. IR and EM of release 1.4, whose top
+       has the joined straps: worst drop 4.61 mV at 1.25 times and current
+       density 0.445 of the budget (``make report-power``, ``make check-em``,
+       ``runs/release_1_4.rst``)
 
 
 Mutants out of reach

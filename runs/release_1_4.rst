@@ -198,7 +198,10 @@ Flat timing (``build/checks/sta/timing_summary.txt`` on the flow's Liberty
   clock slow insertion_max 3.708 skew 0.659
   clock fast insertion_max 1.700 skew 0.324
 
-Every TNS is 0 and no net is unannotated.
+Every TNS is 0 and no net is unannotated. The partition's final timing
+(``build/jmem_bank/final_func.rpt``) reads the record macros' read paths at
++0.511 ns (slow) and +5.362 ns (fast), and their inputs' hold at +0.471 ns and
++0.119 ns.
 
 Power at 1.25 times the workload (``make report-power``, reports in
 ``runs/release_1_4/power/``): the top's worst drop is 4.530 mV (VDD) and
